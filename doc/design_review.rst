@@ -1,0 +1,155 @@
+=============================
+Trailhead-FAU design review
+=============================
+
+The plan was reviewed against the requirements before design work began. Each
+finding is a fault shown on a concrete case, and the plan was fixed before the
+specification was written. Testbench runs are named by their ``+test``
+plusarg.
+
+.. list-table:: Plan review
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The lane order changes at an FEC frame. With the marker search on the
+       FIFO output and a read delay of 1, the latest lane's token reaches the
+       tracker at edge 7 or 8, but the frame's first word leaves the read-data
+       register at edge 7, so the whole first block goes to the old FEC lanes.
+       A select held in clk_half can also change only on every second core
+       edge.
+     - high
+     - The marker search reads the input register, and the latest lane's read
+       delay is 2. The select is staged in clk_core and loads at the edge at
+       which the frame's first word enters the read-data registers.
+     - +test=permute
+   * - R2
+     - Lane 2's valid drops for two cycles. The common pop waits for it, and the
+       latest lane's latency rises from 8 to 10, then falls back to 8 when lane
+       2 faults, so the latency moves with the lock state.
+     - high
+     - All lanes share one valid pattern with a constant lag of at most one
+       cycle. The pop runs on a fixed schedule that no lane's presence or lock
+       state moves.
+     - +test=latency
+   * - R3
+     - Lane 5's valid drops for 10 cycles without ``lane_fault``. The common pop
+       stops, the seven healthy FIFOs overflow and are flushed, and every lane
+       loses alignment.
+     - high
+     - A lane whose word is missing at its scheduled pop is made absent. The
+       other lanes keep their pop and their alignment.
+     - +test=stall
+   * - R4
+     - The shifter passes a word through at offset 0 but waits for the next
+       word at offsets 1 to 7, so a relock from offset 0 to offset 5 changes
+       the latency by one cycle.
+     - medium
+     - The shifter always works from the held word and the next one, and
+       offset 0 takes the held word whole.
+     - +test=offsets
+   * - R5
+     - A skew of 127 words gives a read delay of 128, so the read hits the
+       address being written in the same cycle, for which the macro's model
+       gives no result.
+     - medium
+     - The read delay is 2 to 127 and the skew at most 125 words. A lane with
+       more skew is left unaligned.
+     - +test=skew
+   * - R6
+     - A divider counter without reset starts at X in four-state simulation and
+       stays X, so every divided-domain register and the control outputs stay
+       X after reset.
+     - medium
+     - The counter is reset from the core reset, both gates pass every core
+       edge while it is held, and the divided resets are released after the
+       divider starts.
+     - +test=resets, and the four-state simulation after reset
+   * - R7
+     - The plan carried three spare stages. With the FIFO residence and the
+       shifter's held word counted, the latest lane's latency is 10, or 11 one
+       cycle ahead, with none to spare.
+     - high
+     - The pipeline was recounted, and no stage may be added to the data path.
+     - +test=latency, and the latency figure of every run
+   * - R8
+     - The partition's output register drives the SRAM inputs from a few um
+       away. At FF the arrival of about 37 ps misses the macro's 50 ps hold,
+       with uncertainty and derate, by about 39 ps on each of 1,152 pins, which
+       takes about 2,300 delay cells.
+     - medium
+     - A strip of about 2 um between each partition and its SRAMs holds the
+       buffers, and the top's estimate counts them. Taking the write clock
+       from the partition's channel tap is the alternative.
+     - hold at FF and SS on the SRAM pins of the placed and routed top
+   * - R9
+     - The FEC output budget, counted from the clock pin, gives -255 ps at
+       600 ps of insertion delay.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, because the chip balances the block's clock with its
+       neighbours', and sign-off's clock check holds the port registers near
+       that mean.
+     - sign-off port budgets and clock checks
+   * - R10
+     - A short ``hresetn`` ends before the hclk to clk_qtr handshake has
+       settled, and the first configuration write after it is lost.
+     - medium
+     - Each reset's minimum length covers every handshake that it clears
+       (16 clk_core cycles for ``rst_n``, 8 hclk cycles for ``hresetn``).
+     - +test=resets
+
+The revised plan was reviewed once more, and four cases that it left open were
+settled in the specification.
+
+.. list-table:: Review of the revised plan
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a frame start one lane's ``TYPE_FRAME`` token is dropped, or two
+       lanes claim the same logical lane. Loading the claims as they stand
+       sends two lanes to one FEC lane or leaves one FEC lane empty.
+     - high
+     - The order loads only as a complete permutation. One missing claim among
+       eight aligned lanes is found by elimination. Otherwise the previous
+       order is kept and ``fec_aligned`` stays low until a frame start gives a
+       known order.
+     - +test=corrupt
+   * - S2
+     - The block's latest lane is lost, or a later lane returns. Nothing states
+       when the other lanes' read delays change or what the outputs show while
+       they do.
+     - medium
+     - All read delays move together at the new latest lane's frame start.
+       Words are skipped when it moves earlier and repeated with
+       ``fec_valid`` low when it moves later, and ``fec_aligned`` is low until
+       that frame start.
+     - +test=latest
+   * - S3
+     - A pop schedule taken from the present lanes moves by one cycle when the
+       only lagging lane faults or returns, which changes every lane's
+       latency.
+     - high
+     - The schedule comes from all eight ``lane_valid`` inputs with lags fixed
+       at reset. Every ``lane_valid`` carries the lane's copy of the pattern
+       also under ``lane_fault``, and each lag is constant from reset on.
+     - +test=latency
+   * - S4
+     - A pilot position falls on a marker symbol, and the marker is sent in its
+       place. The tracked phase's score falls and ``pilot_error`` pulses in a
+       block that has no error.
+     - medium
+     - The marker replaces the pilot. The four symbols of every sync match are
+       left out of the pilot scores and the error count.
+     - +test=pilot

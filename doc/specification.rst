@@ -1,0 +1,851 @@
+==================================
+Trailhead-FAU frame alignment unit
+==================================
+
+Design
+======
+
+Trailhead-FAU is the frame alignment unit of an 800G coherent DSP receiver.
+It takes eight subcarrier lanes from the demapper, each a valid-only stream of
+128-bit words that hold eight 16-bit dual-polarization symbols. It finds the
+block markers in every lane, removes the lanes' relative delay in a reorder
+window and passes shaping blocks, aligned across the eight lanes and sorted
+into logical FEC lanes, to the FEC decoder at 1,024 bits per core cycle.
+Markers, pilots and data pass unchanged, so the throughput is 64 symbols per
+core cycle.
+
+The block is built in ASAP7 for a 1.0 GHz core clock as eight instances of one
+hardened lane partition (``fau_lane``, instances ``u_lane0`` to ``u_lane7``)
+and a top (``fau_top``). Each partition registers its lane, buffers it in an
+elastic FIFO, shifts it to the block boundary and searches it for markers and
+pilots. The top pops all FIFOs on one schedule, writes the shifted words into a
+reorder window of two 128x64 SRAMs per lane, tracks lock and block position for
+every lane, and reads each lane with its own delay into an 8x8 crossbar that
+puts every lane on its logical FEC lane. A 32-bit AHB-Lite slave holds the
+configuration and the statistics. Ports and registers are specified in the
+interface specification.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Unit (module)
+     - Level
+     - Clock
+     - Function
+   * - input register
+     - lane
+     - clk_core
+     - registers ``lane_data``, ``lane_valid`` and ``lane_fault`` every cycle
+   * - elastic FIFO (``fau_elastic_fifo``)
+     - lane
+     - clk_core
+     - holds each word until the common pop, ``EF_DEPTH`` entries of 128 bits
+   * - symbol shifter (``fau_shifter``)
+     - lane
+     - clk_core
+     - moves the stream by 0 to 7 symbols so that every block starts at
+       symbol 0 of a word
+   * - marker search (``fau_marker_search``)
+     - lane
+     - clk_core
+     - matches the sync word at all eight symbol offsets and captures the
+       token, offset and push index
+   * - descriptor check (``fau_desc_check``)
+     - lane
+     - clk_half
+     - checks the type complement, type code and CRC-5 of each token
+   * - pilot correlator (``fau_pilot_corr``)
+     - lane
+     - clk_core
+     - scores the 64 candidate pilot phases, tracks the best and counts pilot
+       errors
+   * - advance control (``fau_advance``)
+     - top
+     - clk_core
+     - pop schedule, lane presence and flushes
+   * - reorder window (``fau_window``)
+     - top
+     - clk_core
+     - two SRAMs per lane, one common write address, one read address per lane
+   * - lock and block tracker (``fau_tracker``)
+     - top
+     - clk_half
+     - lock state per lane, offsets, read skews and the lane order
+   * - crossbar (``fau_crossbar``)
+     - top
+     - clk_core
+     - 8x8 crossbar of 128-bit lanes into the east output registers
+   * - statistics and shadows
+     - top
+     - clk_qtr
+     - event counters, status snapshot and configuration shadows
+   * - AHB-Lite slave
+     - top
+     - hclk
+     - configuration registers and register access
+   * - clock and reset control
+     - top
+     - all
+     - test muxes, root clock gates, divider and reset synchronizers
+
+The SRAMs, clock gates and synchronizers are used only through wrappers:
+``fau_window_ram`` around the macro ``fakeregfile_128x64``, ``fau_clock_gate``,
+``fau_clock_mux``, ``fau_sync`` (two-flop synchronizer) and ``fau_reset_sync``
+(asynchronous assert, synchronous release). The macro's behavioural model is the
+project's own, because the kit ships none. Its read is synchronous, and a read
+of the address written at the same edge returns X. Shared widths, the sync word
+and the type codes are in the package ``fau_pkg``.
+
+Stream and marker format
+========================
+
+Symbols are 16 bits, eight to a word. Symbol *k* of a word occupies bits
+16k+15 to 16k, and symbol 0 is first in time. A lane's symbols form one stream
+S[0], S[1], and so on, across words.
+
+A marker occupies four consecutive symbols S[m] to S[m+3], which form the 64-bit
+value M[63:0] with M[15:0] = S[m] and M[63:48] = S[m+3]. Bit 0 is first in time.
+M[39:0] is the sync word ``SYNC_WORD`` = 40'hF6_28D3_A15C, and M[63:40] is the
+token T[23:0]. The token is laid out as a USB token packet after its sync field:
+a 4-bit type with its complement in place of the PID, the 11-bit block
+descriptor in place of the address and endpoint, and a CRC-5 over the
+descriptor (USB 2.0 token packets, section 3.1). Every field is sent least
+significant bit first, except the CRC field, which is sent most significant bit
+first.
+
+.. list-table:: Token
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - T[3:0]
+     - type: ``TYPE_BLOCK`` = 4'h1 (block start) or ``TYPE_FRAME`` = 4'h9
+       (first block of an FEC frame)
+   * - T[7:4]
+     - complement of the type
+   * - T[15:8]
+     - descriptor d[7:0], the block sequence number
+   * - T[18:16]
+     - descriptor d[10:8], the logical lane
+   * - T[23:19]
+     - CRC field, T[19+j] = ~crc[4-j] for j = 0 to 4
+
+The CRC register is preset to 5'b11111, and the descriptor is fed d[0] first.
+For each bit *b*, with fb = crc[4] ^ b, the register becomes
+{crc[3:0], 1'b0} ^ (fb ? 5'b00101 : 5'b00000), which is the polynomial
+x^5 + x^2 + 1. The field sent is the complement of the final register, most
+significant bit first. A token is good when T[7:4] is the complement of T[3:0],
+the type is one of the two codes and T[23:19] equals the field computed from
+T[18:8]. Any other token is dropped. The worked example below is the first
+marker of a frame on logical lane 5 with sequence number 0x2A.
+
+.. list-table:: CRC-5 and marker example
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - descriptor d[10:0]
+     - 11'h52A (lane 3'b101, sequence 8'h2A)
+   * - register after each bit, d[0] first
+     - 11011, 10110, 01001, 10111, 01011, 10011, 00011, 00110, 01001, 10010,
+       00100
+   * - CRC field T[23:19]
+     - 5'b11011
+   * - token T[23:0]
+     - 24'hDD2A69 (1101 1101 0010 1010 0110 1001)
+   * - marker M[63:0]
+     - 64'hDD2A_69F6_28D3_A15C
+   * - symbols S[m] to S[m+3]
+     - 16'hA15C, 16'h28D3, 16'h69F6, 16'hDD2A
+
+A shaping block is 512 symbols, which is 64 words once shifted. Its marker is
+its first four symbols and may start at any symbol position (offset 0 to 7) of
+an input word. Sequence numbers count up by one per block, modulo 256, in every
+lane, and blocks with the same number are the same FEC block on all lanes. An
+FEC frame is one or more blocks, and its first block carries ``TYPE_FRAME``.
+The logical lane is the same in every token of a frame and may change at each
+frame, so the lanes form a new permutation of the logical lanes at any frame.
+
+One pilot symbol is sent every 64 symbols, at a phase that the receiver does
+not know. Where a pilot position falls on a marker symbol, the marker is sent in
+its place.
+
+Pipeline and latency
+====================
+
+Edges are counted from the clk_core edge that captures a word at the lane pins,
+for a lane at the pattern's latest copy with continuous valid.
+
+.. list-table:: Data path
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Edge
+     - Level
+     - Register
+   * - 1
+     - lane
+     - input register (``ef_push`` to the top, marker search)
+   * - 2
+     - lane
+     - FIFO entry written, and the top registers the pop
+   * - 3
+     - lane
+     - held word loaded from the FIFO head
+   * - 4
+     - lane
+     - shifter output register, from the held word and the next FIFO head
+   * - 5
+     - top
+     - SRAM write, common write address
+   * - 6
+     - top
+     - read address register
+   * - 7
+     - top
+     - SRAM read
+   * - 8
+     - top
+     - SRAM output register, beside the SRAMs in each lane's row
+   * - 9
+     - top
+     - read-data register and crossbar select register, in the crossbar band
+   * - 10
+     - top
+     - east output register (``fec_*``)
+
+The latency L of a word is the edge that loads it into the east output register
+minus the edge that captured its first symbol at the lane pins, plus one. It is
+measured on a block's first word (the input word that holds marker symbol 0)
+with continuous valid. Valid pauses lengthen it.
+
+.. list-table:: Latency of a block's first word
+   :header-rows: 1
+   :widths: 46 18 14 22
+
+   * - Lane
+     - FIFO residence
+     - Read delay
+     - L
+   * - block's latest lane, at the pattern's latest copy
+     - 1 cycle
+     - 2
+     - 10 - 1 + 1 = 10
+   * - block's latest lane, one cycle ahead of the latest copy
+     - 2 cycles
+     - 2
+     - 10 + 1 = 11
+   * - lane whose blocks arrive *k* words before the latest lane's
+     - 1 or 2 cycles
+     - 2 + k
+     - 10 + k or 11 + k
+
+The latest lane's figure is the same in every lock state (acquiring, aligned, a
+lane absent, a lane readmitted), because no stage depends on it:
+
+* the pop schedule is fixed at reset from all eight valid inputs,
+* the FIFO residence follows from the lane's lag alone,
+* the shifter always waits for the word after the held one, whatever the
+  offset, and
+* the block's latest lane always reads at delay 2.
+
+The limit of 11 cycles is met with no cycle to spare, so no stage may be added
+to the data path. The largest latency, for a lane one cycle ahead with 125
+words of skew, is 136 cycles.
+
+The read delay of 2 follows from the path of the crossbar selects, which must
+carry a new lane order from the latest lane's own marker to the frame's first
+word. The worst case is a marker at offset 7 and the late clk_half phase.
+
+.. list-table:: Select path, marker at offset 7, late clk_half phase
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Event
+   * - 1
+     - word holding marker symbol 0 (its symbol 7) captured
+   * - 2
+     - next word captured, the marker search matches on the pair
+   * - 3
+     - token register loaded in the partition
+   * - 5
+     - descriptor check registers ``desc_*`` (clk_half)
+   * - 7
+     - tracker register takes the new order and skews, including the latest
+       lane's own claim
+   * - 8
+     - order and skews staged in clk_core
+   * - 9
+     - select register loads as the frame's first word enters the read-data
+       registers
+   * - 10
+     - frame's first word at the east outputs with its new lane order
+
+The latest lane's claim therefore goes straight into the order logic ahead of
+the tracker register. The read side loads the staged order and skews when the
+read-data stage holds the word whose 14-bit word count equals the latest lane's
+frame-start position. With the early clk_half phase the tracker has them one
+core cycle sooner and the load waits for the same word.
+
+Lane partition
+==============
+
+Elastic FIFO
+------------
+
+The FIFO has ``EF_DEPTH`` entries of 128 bits in flops (default 8, legal 4 to
+12). The valid and fault bits are not stored. A word is pushed when the input
+register's valid is 1 and ``ef_flush`` is 0. A push that finds the FIFO full
+(``EF_DEPTH`` words before the edge, whatever the pop at that edge) drops the
+word and pulses ``ef_overflow``. A pop is made at an edge at which ``ef_pop`` is
+1 and ``ef_flush`` is 0. A pop from an empty FIFO pulses ``ef_underrun`` and
+takes nothing. A word pushed at edge 2 can first be popped at edge 3, because
+the FIFO has no bypass. ``ef_flush`` empties the FIFO, the held word, the
+shifter register and the push counter at the next edge.
+
+A lane at the pattern's latest copy writes a word at edge 2 and pops it at edge
+3, so it holds one word at each pop. A lane one cycle ahead writes it at edge 1
+and holds at most 2 words at a pop, while the word written at the same edge
+takes a third entry. A lane *j* cycles ahead therefore needs j + 2 entries, so
+depth D covers a lead of D - 2 cycles. Depth 4 covers a lead of 2 cycles,
+twice the lag allowed at the lane inputs. Depths 5 to 12 add margin against
+overflow only. Pops follow the schedule, one for every valid word of the
+pattern, so neither the throughput nor the latency depends on the depth. The
+depth is set at the first synthesis to bring the partition nearest its cell
+estimate.
+
+Symbol shifter
+--------------
+
+On every pop the shifter output becomes the low 128 bits of
+{head, held} >> (16 * offset), and the held word becomes the head. Offset 0
+gives the held word whole. The shifter always waits for the word after the held
+one, whatever the offset, so its delay does not change when the offset does.
+``offset_value`` is applied at the pop. The first pop after a flush only loads
+the held word, and the output stays zero. ``sym_data`` is the output register.
+
+Marker search
+-------------
+
+The search works on the input register and the previous valid input word. Every
+cycle, for each offset o from 0 to 7, it compares ``SYNC_WORD`` with the 40 bits
+that start at symbol o of the previous word. A match means that a marker starts
+at symbol o of the previous word, and the token bits are then in the pair
+(offset 7 needs symbols 0 to 2 of the current word). The pair moves only on
+valid words, and only matches on words that were pushed count. A match loads the
+token register with the 24 token bits, the offset and the push index of the
+previous word, and raises its new flag for exactly two core cycles, so that
+exactly one clk_half edge sees it.
+
+The push index is a 14-bit count of the words pushed since the last flush, the
+first word after a flush being index 0. When a match follows another within two
+cycles, the later one wins. Two real markers are 64 words apart. When one word
+matches at several offsets, the lowest offset wins.
+
+Descriptor check
+----------------
+
+At each clk_half edge at which the token register's new flag is 1, the token's
+complement, type code and CRC are checked. A good token gives ``desc_valid``
+for one clk_half cycle with its fields. A bad one gives ``desc_drop`` for one
+clk_half cycle and has no other effect.
+
+Pilot correlator
+----------------
+
+The correlator works on the previous input word together with the marker
+search's match flags. The four symbols of every sync match, at any position and
+in any lock state, are left out of the scores and the error count. A marker that
+starts at offset 5 to 7 continues into the next word, whose first symbols are
+left out in the next cycle. Without this, a pilot position that falls on a
+marker would lower the tracked phase's score and count a pilot error in blocks
+that carry none.
+
+The phase of symbol k of a word is (8w + k) mod 64, where w counts the words
+pushed since the last flush, modulo 8. Each phase has an 8-bit score, updated
+whenever a symbol of that phase is seen and not left out::
+
+   score <= score - (score >> 3) + (symbol == pilot_symbol ? 16 : 0)
+
+From zero, a true pilot phase rises to 128 and stays there, so 8 bits hold the
+score without saturation. ``pilot_phase`` moves to phase p when p's updated
+score is strictly greater than the tracked phase's score, and ties keep the
+tracked phase. ``pilot_lock`` is 1 while the tracked score is at least the
+threshold (default 96). From zero the score reaches 97 after 10 pilots (80
+words), and a locked phase that misses 3 pilots in a row falls to 86 and
+unlocks. ``pilot_error`` pulses when ``pilot_lock`` is 1 and a symbol at the
+tracked phase that is not left out differs from the pilot symbol. Reset and
+flush clear the scores, the phase and the lock.
+
+Top
+===
+
+Advance control
+---------------
+
+The demapper drives all eight ``lane_valid`` inputs from one pattern. Every
+lane's copy lags the earliest copy by 0 or 1 cycle, and that lag is constant
+from reset on, also while ``lane_fault`` is asserted. The interface
+specification states this as a condition on the lane inputs.
+
+The lags are learned once after reset. At the first cycle in which any
+``ef_push`` is 1, each lane's lag is set to the inverse of its ``ef_push``, and
+the lags then stay fixed until the next core reset. The pattern starts low
+after reset, so that this cycle is the earliest copy's first valid. The latest
+copy's lag is 1 when any lane lags and 0 otherwise. Each lane's view of the
+pattern is its ``ef_push`` when its lag equals the latest copy's, and its
+``ef_push`` delayed by one cycle otherwise, so every view is the latest copy's
+valid. The schedule's valid is 1 when at least four of the eight views are 1,
+so that no single lane that departs from the pattern can move it. It is
+registered as the pop (edge 2) for every partition. Before the lags are learned
+the schedule is 0.
+
+The schedule therefore always runs at the pattern's latest copy, and no lane's
+presence, fault or lock state moves it. A lane one cycle ahead waits one cycle
+more in its FIFO. Taking the schedule from the present lanes alone would let a
+lane's loss or return move it, which would change every lane's latency.
+
+A lane becomes absent, and is flushed, when its input register shows
+``lane_fault``, when it is disabled in the configuration, at an overflow or an
+underrun, or when its view differs from the schedule in a cycle while it is
+present. It is made present again when its fault is clear, it is enabled, and
+its view has equalled the schedule in each of the last 16 cycles. The flush is
+released so that the lane's first pushed word after it is also its first popped
+word. The top then records, as the lane's base, the common pop count (14 bits,
+one count per pop) at which the lane's push index 0 is popped. An absent lane's
+output words are zero, and it is unlocked.
+
+Reorder window
+--------------
+
+A common 14-bit write counter numbers the pops. The shifted word whose held
+word was popped as pop number g is written at address g mod 128, at edge 5, in
+every lane's SRAM pair in the same cycle. The read base is the write address
+delayed by two cycles, and the read valid is the write valid delayed by two
+cycles, so the latest lane's word leaves two cycles after its write even with
+valid pauses. Lane i reads address (base - skew_i) mod 128, which is a read
+delay of 2 + skew_i words. The 14-bit count of the word at each read stage
+travels with it, so that the select logic can find a frame's first word.
+
+The window's 128 addresses bound the skew. The address being written is 1 or 2
+ahead of the read base, so a skew of 126 or 127 would read it in the same cycle
+(the model returns X). A word is overwritten 128 writes after it was written,
+and the oldest word read is at most 125 + 2 = 127 writes old. The skew is
+therefore 0 to 125 words, and the read delay 2 to 127.
+
+Lock and block tracker
+----------------------
+
+The tracker runs on clk_half. It takes the eight lanes' ``desc_*`` outputs,
+their presence and bases, the common counts, and the configuration fields
+``lock_count`` and ``unlock_misses``. Tokens of an absent lane are ignored.
+
+A marker's position in common words is P = (base_i + desc_count) mod 2^14,
+which is the write address of its block's first shifted word. The block origin
+O_i = (P - 64 * seq) mod 2^14 is the same for every block of a lane and differs
+between lanes by their skew.
+
+.. list-table:: Lock state machine
+   :header-rows: 1
+   :widths: 12 44 12 32
+
+   * - State
+     - Event
+     - Next
+     - Action
+   * - HUNT
+     - good token
+     - VERIFY
+     - expect P + 64, seq + 1 and the same offset, one hit (LOCKED at once
+       when ``lock_count`` is 1)
+   * - VERIFY
+     - good token that matches the expectation
+     - VERIFY
+     - one more hit, LOCKED when the hits reach ``lock_count``
+   * - VERIFY
+     - other good token
+     - VERIFY
+     - restart from it with one hit
+   * - VERIFY
+     - expected position passes without a matching token
+     - HUNT
+     -
+   * - LOCKED
+     - good token that matches the expectation
+     - LOCKED
+     - misses cleared, next expectation
+   * - LOCKED
+     - expected position passes without a matching token
+     - LOCKED
+     - one more miss, HUNT and one lock loss counted when the misses reach
+       ``unlock_misses``
+   * - LOCKED
+     - other good token
+     - LOCKED
+     - ignored
+   * - any
+     - lane absent
+     - HUNT
+     - no lock loss counted
+
+An expected position has passed when the common write count is 8 words beyond
+it. A dropped token counts as a missing one. In HUNT and VERIFY the lane's
+shifter offset follows its latest good token, and in LOCKED it stays at the
+locked offset. The offsets go to the partitions' ``offset_value`` inputs
+through a clk_core stage.
+
+Among the locked lanes, the latest lane is the one with the largest origin,
+compared as signed 14-bit differences. Every locked lane gets
+skew_i = O_latest - O_i, and a lane whose skew exceeds 125 is refused and not
+aligned. The aligned set, the skews and the lane order change only at a frame
+start of the latest aligned lane. That is its block whose token is
+``TYPE_FRAME``, or, when that token was dropped, the block whose sequence
+number the other aligned lanes' ``TYPE_FRAME`` tokens carry. The decision is
+taken when the latest lane's token arrives, or, when it was dropped, when its
+expected marker position has been written.
+
+At a frame start the tracker gathers the ``TYPE_FRAME`` tokens of the aligned
+lanes for that block. A lane whose token is missing, dropped or of the other
+type has no claim. The order is known, and loads as a whole, in two cases:
+
+* every aligned lane has a claim and the claims are distinct, or
+* all eight lanes are aligned, exactly one has no claim and the other seven
+  claims are distinct, in which case that lane takes the one remaining logical
+  lane.
+
+In every other case (two claims collide, more than one lane has no claim, or
+one has none with fewer than eight aligned) the previous order is kept and
+``fec_aligned`` stays low until a frame start gives a known order. After reset
+the order is empty.
+
+When the latest lane changes, because it is lost or a later lane is regained,
+all skews move together at the new latest lane's frame start. When the latest
+lane moves earlier by D words, D words of every lane are skipped. When it moves
+later by D words, the next D read slots repeat words, and ``fec_valid`` is low
+for them. ``fec_aligned`` is low from the change until the frame start from
+which the new configuration is in force.
+
+Crossbar and outputs
+--------------------
+
+Logical lane k of ``fec_data`` is loaded from the read-data register of the lane
+whose order entry is k, and is zero when no lane has that entry or the lane is
+absent. ``fec_valid`` is the read valid, delayed to the output, and low for
+repeated words. ``fec_block_start`` marks the first word of a block of the
+latest aligned lane and ``fec_frame_start`` the first word of its
+``TYPE_FRAME`` blocks. Both are 0 while no lane is aligned. ``fec_aligned`` is
+1 when all eight lanes are present, locked and aligned, the order is known, and
+the configuration has been in force since a frame start. Every ``fec_*``
+output comes straight from an east output register.
+
+Statistics and configuration
+----------------------------
+
+The configuration registers are in the hclk domain. A transfer copies them, as
+one set, into shadows in the clk_qtr domain. The shadows feed the tracker, the
+advance control (lane enable) and the partitions' ``cfg_*`` inputs as
+quasi-static synchronous signals. Status and statistics are read through a
+snapshot, which copies the status and the counters into snapshot registers and
+clears the counters in one clk_qtr edge. Transfer and snapshot each use a
+four-phase request and acknowledge handshake through ``fau_sync``. The hclk side
+raises a request only while its synchronized acknowledge is low. During a
+transfer the clk_qtr side reads the hclk registers directly, which the handshake
+holds stable, and outside a snapshot the hclk side reads the snapshot registers
+in the same way.
+
+Counter events are captured in the clk_core and clk_half domains and held
+there until clk_qtr has taken them. Whether the core domain is in reset reaches
+the hclk side as a level from the clk_qtr domain through ``fau_sync``.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 44 12 32
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - clk_core
+     - port (south), test mux, always-enabled root clock gate
+     - 1.0 ns
+     - data path, SRAMs, crossbar, outputs
+   * - clk_half
+     - root clock gate on clk_core, enabled every second core cycle
+     - 2.0 ns
+     - tracker, each partition's descriptor check
+   * - clk_qtr
+     - root clock gate on clk_core, enabled every fourth core cycle
+     - 4.0 ns
+     - statistics, shadows, snapshot
+   * - hclk
+     - port (north), test mux
+     - 2.5 ns
+     - AHB-Lite slave, configuration registers
+   * - scan_clk
+     - port (north)
+     - 10 ns
+     - every register in shift mode
+
+The divided clocks are gated from clk_core, so their rising edges are core
+edges, and clk_core passes through an always-enabled gate of the same cell so
+that the three clocks share one root. hclk is asynchronous to them. The
+constraints create clk_half and clk_qtr on the gates' outputs, found by query,
+with ``-edges {1 2 5}`` and ``{1 2 9}`` and the clock at the gate input as
+master. Paths among clk_core, clk_half and clk_qtr are all timed as single-cycle
+paths of the faster clock. A multicycle path among them needs a written reason
+and a proof or assertion. hclk meets clk_qtr only through the handshakes and the
+reset level.
+
+The divider is a 2-bit counter on the muxed clk_core, reset synchronously by
+the core reset. While that reset is asserted both divided gates are enabled on
+every core edge, so that the divided domains see their synchronous reset. After
+release clk_half rises on every second core edge and clk_qtr on every fourth,
+and every clk_qtr edge is also a clk_half edge.
+
+Resets
+------
+
+``rst_n`` resets clk_core, clk_half and clk_qtr, and ``hresetn`` resets hclk.
+Both assert asynchronously and are released through a synchronizer at the top.
+Every other register has a synchronous reset or none, because the kit's scan
+flops have no asynchronous reset. In scan mode the synchronized resets are held
+released.
+
+.. list-table:: Reset tree
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Reset
+     - Made from
+     - Released
+   * - rst_core_n
+     - ``rst_n`` through ``fau_reset_sync`` on clk_core
+     - 2 core edges after ``rst_n`` rises
+   * - partition ``rst_n``
+     - rst_core_n through one clk_core register per partition
+     - 1 core edge after rst_core_n
+   * - rst_half_n
+     - rst_core_n through a clk_core shift register and one clk_half register
+     - 4 core cycles after rst_core_n
+   * - rst_qtr_n
+     - the same shift register and one clk_qtr register
+     - 8 core cycles after rst_core_n
+   * - rst_hclk_n
+     - ``hresetn`` through ``fau_reset_sync`` on hclk
+     - 2 hclk edges after ``hresetn`` rises
+
+The shift register is cleared by rst_core_n. The partitions' clk_half registers
+use the partition's ``rst_n``. The divided resets are released after the divider
+has started, so that every divided register leaves reset on a full period of its
+clock. The clk_qtr domain, and with it the core-in-reset level, leaves reset 10
+core cycles after ``rst_n`` rises. The hclk side sees this within 3 hclk cycles
+and then starts one transfer by itself. This release sequence adds nothing to
+the minimum reset length, because the shift register is cleared at the first
+edge of the reset rather than emptied through its stages.
+
+The minimum length of each reset covers every clock, pipeline and handshake that
+it clears. A two-flop synchronizer passes a level within 3 periods of its
+clock. While ``rst_n`` is low the divided gates pass every core edge, so the
+clk_qtr synchronizers then run at the core rate.
+
+.. list-table:: Minimum rst_n length
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, from ``rst_n`` falling
+     - Time
+   * - first core edge (rst_core_n is asserted at once): divider, divided
+       gates, shift register and partition reset registers
+     - 1 ns
+   * - second core edge: divided reset registers and partition registers
+     - 1 ns
+   * - third core edge: divided-domain registers and the core-in-reset level
+     - 1 ns
+   * - level passes ``fau_sync`` into hclk (3 hclk cycles)
+     - 7.5 ns
+   * - hclk side drops any open request and clears its busy flags
+     - 2.5 ns
+   * - clk_qtr side's request synchronizer sees the drop (3 core cycles)
+     - 3 ns
+   * - total
+     - 16 ns, 16 clk_core cycles
+
+.. list-table:: Minimum hresetn length
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, from ``hresetn`` falling
+     - Time
+   * - first hclk edge drops the requests
+     - 2.5 ns
+   * - clk_qtr side's request synchronizers see the drop (3 clk_qtr cycles)
+     - 12 ns
+   * - clk_qtr side drops its acknowledge at its next edge
+     - 4 ns
+   * - total, against 8 hclk cycles (20 ns)
+     - 18.5 ns
+
+The acknowledge's return through the hclk synchronizer needs no reset time,
+because a new request waits until the synchronized acknowledge is low.
+
+A reset of the core domain alone returns every clk_core, clk_half and clk_qtr
+register to reset. The lanes are absent and unlocked, the FIFOs flushed, the
+statistics zero and the shadows at their reset values. The hclk registers keep
+their values, and the transfer that the hclk side starts after the core leaves
+reset gives the shadows the hclk configuration again. While the core domain is
+in reset, AHB accesses that need it end with an ERROR response.
+
+A reset of the hclk domain alone returns the hclk registers to their reset
+values, and the clk_qtr side of both handshakes returns to idle. The core keeps
+running on its shadows, and no transfer is made until software requests one.
+When both resets are asserted together, the transfer after the core leaves
+reset gives the shadows the configuration registers' reset values.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. With ``scan_mode`` high, the test muxes
+for clk_core and hclk select scan_clk, and ``scan_en`` drives every clock gate's
+test enable, so every register takes scan_clk. Scan uses the kit's mux-D flops,
+whose only output is QN, so the chains invert. Each partition has two chains
+and the top four, each on its own pins. Lockup latches are added in the flow
+where a chain changes clock tree. The partition's shift constraints create
+scan_clk on both of its clock ports.
+
+Floorplan
+=========
+
+The figures below are estimates derived from the cell estimates. The first
+synthesis gives the real ones.
+
+.. list-table:: Floorplan estimates
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Item
+     - Estimate
+     - Derivation
+   * - partition cell area
+     - 2,900 um2
+     - 19,000 cells at about 0.15 um2
+   * - partition outline
+     - 28 um by 185 um
+     - 2,900 / 0.58 = 5,000 um2 at 58% utilization
+   * - lane pitch
+     - 36 um
+     - 28 um partition and 8 um channel (12 um at most)
+   * - partition stack
+     - 280 um
+     - 8 x 28 + 7 x 8
+   * - SRAM pair
+     - 16.7 um by 33.6 um
+     - two macros of 8.36 um by 33.6 um, which fits the 36 um pitch
+   * - top cell area
+     - 3,200 um2
+     - 21,300 cells, including the hold buffers
+   * - die
+     - 250 um by 312 um
+     - 5:4, taller than wide, 78,000 um2
+   * - north and south bands
+     - 16 um each
+     - 312 - 280
+   * - east region
+     - about 42 um wide
+     - 250 - 4 - 185 - 2 - 16.7
+
+The eight partitions are stacked along the west edge, lane 0 at the north. Each
+partition's 130 lane pins sit on the die's west edge at its own row, and its
+west side lies about 4 um from the edge, which leaves a strip for the top's
+input buffers. East of each partition, at the same row, stands its SRAM pair
+with the pins facing the logic. A strip of about 2 um between the partition and
+its SRAMs holds the hold buffers for the SRAM inputs, whose model asks for 50 ps
+of hold. Taking the write clock from the partition's channel tap, so that launch
+and capture share most of the tree, is the alternative to these buffers.
+Signals may cross the SRAMs on M5 and above.
+
+The crossbar and its read-data registers form a band east of the SRAMs at
+mid-height, between lanes 3 and 4, so that no crossbar path is longer than half
+the die's height. The east output registers form a column along the east edge,
+each lane at its own row beside its pins. The tracker and the advance control
+sit near mid-height. The AHB-Lite slave, configuration, statistics and the scan
+pins are in the north band, and the clock pin, root gates and divider in the
+south band.
+
+Clock distribution
+==================
+
+The clock root sits by the ``clk_core`` pin in the south band. A trunk built by
+script runs north at the partitions' mid-length on M7 over the partitions, with
+a tap for each partition's ``clk_core`` and ``clk_half`` pins in the channel
+beside it, and a branch serves the east region. Each partition's two trees are
+built to one insertion delay, and its timing views carry that delay, which the
+top's tree allows for. Flat timing across the hierarchy is the measure.
+
+Power
+=====
+
+Partitions keep M7 free for the clock trunk and the top's wires, and M8 and M9
+carry power only. Every level
+has M1 and M2 rails and M5 and M6 straps, and the partitions' supply pins are
+on M6. At the top an M8 and M9 mesh covers the die, reaches the partitions
+through via stacks and the SRAMs' M4 rails through M5 straps over them. The
+block's M9 straps are its supply pins. The static drop limit of 2.5% per rail is
+shared as 1.5% at the top and 1.0% in each partition, because the drops add,
+with 2 mW for each SRAM (32 mW for the sixteen).
+
+Levels and targets
+==================
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 14 26 26 14 20
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Routing
+     - Sign-off configuration
+   * - fau_lane
+     - u_lane0 to u_lane7
+     - 19,000 each
+     - M1 to M6
+     - signoff/fau_lane.toml
+   * - fau_top
+     - one, with 16 SRAMs
+     - 19,000 and about 2,300 hold buffers
+     - M1 to M7
+     - signoff/fau_top.toml
+
+``fau_lane`` takes the parameter ``EF_DEPTH``, and the top instantiates the
+eight partitions one by one without overriding it. The partition is signed off
+with the top's testbench at ``dut.u_lane0``.
+
+.. list-table:: Timing and cell targets
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Value
+   * - setup
+     - SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
+   * - hold
+     - SS and FF, 5% OCV, 8 ps uncertainty
+   * - insertion delay
+     - 600 ps for clk_core, 700 ps for clk_half and clk_qtr
+   * - skew
+     - 100 ps per domain
+   * - divided clocks
+     - edges within 100 ps of clk_core at every crossing register pair, both
+       corners
+   * - threshold voltage
+     - LVT first, SLVT at most 35% of each level's cells
