@@ -1,0 +1,38 @@
+LANE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LANE_SCRIPTS := $(abspath $(LANE_FLOW)/../scripts)
+LANE_ROOT := $(abspath $(LANE_FLOW)/../..)
+
+export DESIGN_NAME = fau_lane
+export DESIGN_NICKNAME = fau_lane
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(LANE_NETLIST)
+export SDC_FILE = $(LANE_ROOT)/constraints/fau_lane/func.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# the platform's list, and the flops and latches that have no scan twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# floorplan: outline from the synthesized area, pins and grid of the plan
+include $(LANE_OUTLINE)
+export FOOTPRINT_TCL = $(LANE_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LANE_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(LANE_SCRIPTS)/pdn.tcl
+
+# routing: M7 stays free for the top's clock trunk and straps
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/scan_stitch.tcl

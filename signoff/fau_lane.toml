@@ -1,0 +1,65 @@
+include = "signoff/fau_lane.limits.toml"
+design = "designs/fau_lane.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fau_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fau_lane/shift.sdc"]
+
+[files]
+synth = "build/fau_lane/synth/fau_lane.v"
+def = "build/fau_lane/fau_lane_final.def"
+gds = "build/fau_lane/fau_lane.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where chain 1 passes from the clk_core tree to the clk_half tree"
+
+# port budgets, from the top's
+# lanes: 450 ps at the chip's pins and 50 ps through the top's west strip
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# to and from the top's registers, which keep half the core cycle for their
+# own clock-to-output or setup and the wire across up to half the die
+[[timing.port]]
+name = ["rst_n", "ef_*", "offset_*", "cfg_*", "sym_*", "pilot_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# descriptors to the tracker, whose order logic takes most of the clk_half cycle
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+# test controller: 3.0 ns at the chip's pins and 0.5 ns of the top's wires
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# clock sources
+[[timing.port]]
+name = ["clk_core", "clk_half"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# environment of every other port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
