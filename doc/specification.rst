@@ -392,17 +392,20 @@ lane's copy lags the earliest copy by 0 or 1 cycle, and that lag is constant
 from reset on, also while ``lane_fault`` is asserted. The interface
 specification states this as a condition on the lane inputs.
 
-The lags are learned once after reset. At the first cycle in which any
-``ef_push`` is 1, each lane's lag is set to the inverse of its ``ef_push``, and
-the lags then stay fixed until the next core reset. The pattern starts low
-after reset, so that this cycle is the earliest copy's first valid. The latest
-copy's lag is 1 when any lane lags and 0 otherwise. Each lane's view of the
-pattern is its ``ef_push`` when its lag equals the latest copy's, and its
-``ef_push`` delayed by one cycle otherwise, so every view is the latest copy's
-valid. The schedule's valid is 1 when at least four of the eight views are 1,
-so that no single lane that departs from the pattern can move it. It is
-registered as the pop (edge 2) for every partition. Before the lags are learned
-the schedule is 0.
+The lags are learned once after reset, at the first cycle with a push that
+follows a cycle in which all eight pushes were low. The first three cycles after
+reset are not counted, because the partitions' own reset still holds their
+pushes low. Each lane's lag is then set to the inverse of its ``ef_push``, and
+the lags stay fixed until the next core reset. Because the pattern starts low
+after reset, this cycle is normally the earliest copy's first valid. If a reset
+in mid-traffic ends inside a burst, every lane counts as the latest copy until
+the first gap, and a lane that is in fact one cycle off leaves at that gap and
+is readmitted with its learned lag. The latest copy's lag is 1 when any lane
+lags and 0 otherwise. Each lane's view of the pattern is its ``ef_push`` when
+its lag equals the latest copy's, and its ``ef_push`` delayed by one cycle
+otherwise, so every view is the latest copy's valid. The schedule's valid is 1
+when at least four of the eight views are 1, so that no single lane that
+departs from the pattern can move it. It is registered as the pop (edge 2).
 
 The schedule therefore always runs at the pattern's latest copy, and no lane's
 presence, fault or lock state moves it. A lane one cycle ahead waits one cycle
@@ -412,12 +415,18 @@ lane's loss or return move it, which would change every lane's latency.
 A lane becomes absent, and is flushed, when its input register shows
 ``lane_fault``, when it is disabled in the configuration, at an overflow or an
 underrun, or when its view differs from the schedule in a cycle while it is
-present. It is made present again when its fault is clear, it is enabled, and
-its view has equalled the schedule in each of the last 16 cycles. The flush is
-released so that the lane's first pushed word after it is also its first popped
-word. The top then records, as the lane's base, the common pop count (14 bits,
-one count per pop) at which the lane's push index 0 is popped. An absent lane's
-output words are zero, and it is unlocked.
+present. A view that differs is acted on one cycle later, which keeps the
+majority out of the presence logic's path. The lane's words of that cycle are
+unused. A lane is made present again when its fault is clear, it is enabled,
+and its view has equalled the schedule in each of the last 16 cycles.
+
+Each partition has its own ``ef_pop`` register. All eight carry the schedule,
+except just after a readmission. The common pop of the first cycle after the
+flush is released, and for a lane one cycle ahead also that of the second,
+belongs to words that the flush dropped, so it is withheld from that lane. The
+lane's push index 0 is then popped as common pop number base_i, which the top
+records (14 bits, one count per pop). An absent lane's output words are zero,
+and it is unlocked.
 
 Reorder window
 --------------
@@ -501,8 +510,8 @@ through a clk_core stage.
 Among the locked lanes, the latest lane is the one with the largest origin,
 compared as signed 14-bit differences. Every locked lane gets
 skew_i = O_latest - O_i, and a lane whose skew exceeds 125 is refused and not
-aligned. The aligned set, the skews and the lane order change only at a frame
-start of the latest aligned lane. That is its block whose token is
+aligned. The lane order changes only at a frame start of the latest aligned
+lane, and the skews only as described below. That is its block whose token is
 ``TYPE_FRAME``, or, when that token was dropped, the block whose sequence
 number the other aligned lanes' ``TYPE_FRAME`` tokens carry. The decision is
 taken when the latest lane's token arrives, or, when it was dropped, when its
@@ -523,11 +532,14 @@ one has none with fewer than eight aligned) the previous order is kept and
 the order is empty.
 
 When the latest lane changes, because it is lost or a later lane is regained,
-all skews move together at the new latest lane's frame start. When the latest
-lane moves earlier by D words, D words of every lane are skipped. When it moves
-later by D words, the next D read slots repeat words, and ``fec_valid`` is low
-for them. ``fec_aligned`` is low from the change until the frame start from
-which the new configuration is in force.
+all skews move together at the new latest lane's next block start. A frame's
+first word is read (read address at edge 6) before its token reaches the
+tracker (edge 7), so the change cannot wait until the block is known to start a
+frame. When the latest lane moves earlier by D words, D words of every lane are
+skipped. When it moves later by D words, the next D read slots repeat words,
+and ``fec_valid`` is low for them. ``fec_aligned`` is low from the change until
+a frame start, after the switch, whose order is known. Lanes that are not in
+the order follow their skews at once.
 
 Crossbar and outputs
 --------------------
