@@ -1,6 +1,7 @@
 SYNTHESIS_EXE ?= gatesyn
 ROUTER_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE_EXE ?= eqcheck
+SIMULATOR_EXE ?= poppy
 THREADS ?= 8
 
 # synthesis: $(1) top, $(2) folder, $(3) sources, $(4) parameters, $(5) constraints
@@ -21,6 +22,12 @@ endef
 define layout_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) $(FLOW_ARGS) $(3)
+endef
+
+# a netlist from X with the kit's cell models, no delays: $(1) file list,
+# $(2) top, $(3) log
+define simulate_netlist
+	$(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
 endef
 
 # equivalence with the RTL: $(1) folder, $(2) top, $(3) sources,
