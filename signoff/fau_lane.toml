@@ -1,6 +1,10 @@
 include = "signoff/fau_lane.limits.toml"
 design = "designs/fau_lane.json"
 
+# clk_half is clk_core passed by the top's root gate on every second edge, and
+# both pins are tapped from one trunk, so the two keep a fixed phase
+related_clocks = [["clk_core", "clk_half"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fau_lane/func.sdc"]

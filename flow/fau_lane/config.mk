@@ -36,3 +36,16 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/scan_stitch.tcl
+
+# clock tree
+# the skew bound keeps the tree builder from spending skew on timing, and the
+# slew aim keeps clock pins well under the 60 ps that sign-off allows at TT
+export CTS_ARGS = -max_skew 25 -max_slew 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_SDC = $(LANE_ROOT)/constraints/fau_lane/func.sdc
+export POST_CTS_TCL = $(LANE_SCRIPTS)/clock_tree.tcl
+
+# repair at SS and FF
+# hold is repaired 15 ps past zero, because hold inside a partition reads a
+# few ps worse in the top's flat timing
+export HOLD_SLACK_MARGIN = 15

@@ -99,6 +99,12 @@ proc chain_order {flops middle_x middle_y band} {
   lmap item [lsort -command compare_keys $keyed] { lindex $item 1 }
 }
 
+# a bit of a bus gives its new cells and nets names without brackets, which
+# the parasitics files would otherwise read as bus bits and leave unannotated
+proc plain_name {port} {
+  string map {\[ _ \] {}} $port
+}
+
 # the port's input buffer, made if the port has none
 proc chain_input {block port master} {
   set bterm [$block findBTerm $port]
@@ -109,9 +115,9 @@ proc chain_input {block port master} {
     }
   }
   set box [$bterm getBBox]
-  set buffer [new_cell $block $master ${port}_buffer [$box xMin] [$box yMin]]
+  set buffer [new_cell $block $master [plain_name $port]_buffer [$box xMin] [$box yMin]]
   [$buffer findITerm A] connect $net
-  set out [new_net $block ${port}_buffered]
+  set out [new_net $block [plain_name $port]_buffered]
   [$buffer findITerm Y] connect $out
   return $out
 }
@@ -130,7 +136,7 @@ proc chain_output {block port master} {
     $driver disconnect
   }
   set box [$bterm getBBox]
-  set buffer [new_cell $block $master ${port}_buffer [$box xMin] [$box yMin]]
+  set buffer [new_cell $block $master [plain_name $port]_buffer [$box xMin] [$box yMin]]
   [$buffer findITerm Y] connect $net
   return [$buffer findITerm A]
 }
