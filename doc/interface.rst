@@ -673,72 +673,42 @@ so a port budget and the time left inside add up to the period less 30 ps.
 ``scan_mode`` is static.
 
 The partition's budgets come from the top's. A lane input crosses the top's
-west strip (an input buffer and about 5 um of wire) before the partition pin,
-so the top's 450 ps grows by 100 ps. Paths between a partition register and a
-top register share the 1.0 ns cycle by where the logic and wire lie. The top's
-share includes wire of up to half the die's height to the mid-height blocks,
-or of up to the full height to the north band.
+west strip (an input buffer and a few um of wire) before the partition pin, so
+the top's 450 ps grows by 50 ps. Paths between a partition register and a top
+register share the 1.0 ns cycle equally, because the top's half holds its own
+register's clock-to-output or setup and the wire across up to half the die.
 
 .. list-table:: fau_lane budgets
    :header-rows: 1
-   :widths: 34 14 16 14 22
+   :widths: 50 16 34
 
    * - Ports
      - Clock
      - Budget
-     - Partition
-     - Top
    * - lane_data, lane_valid, lane_fault
      - clk_core
-     - input 550 ps
-     - 420 ps
-     - 100 ps strip, 450 ps outside
-   * - ef_pop, ef_flush, offset_value, rst_n
-     - clk_core
-     - input 400 ps
-     - 570 ps
-     - 400 ps
-   * - cfg_pilot_symbol, cfg_pilot_threshold
-     - clk_qtr (virtual)
      - input 500 ps
-     - 470 ps
-     - 500 ps
+   * - rst_n, ef_pop, ef_flush, offset_value, cfg_pilot_symbol,
+       cfg_pilot_threshold
+     - clk_core
+     - input 500 ps
    * - ef_push, ef_fault, ef_overflow, ef_underrun, sym_data, pilot_phase,
        pilot_lock, pilot_error
      - clk_core
-     - output 600 ps
-     - 370 ps
-     - 600 ps
+     - output 500 ps
    * - desc_*
      - clk_half
      - output 1.5 ns
-     - 470 ps
-     - 1.5 ns
-   * - scan_en, scan_in, scan_out
+   * - every port
      - scan_clk
-     - 4.0 ns in shift
-     - 5.97 ns
-     - 4.0 ns
+     - input and output 3.5 ns in shift
 
-The reasons for each split are as follows:
-
-* The pop, flush, offset and reset leave top registers near mid-height and fan
-  out inside the partition to the FIFO, held word and shifter enables of 128
-  bits each, so the partition keeps the larger share.
-* The configuration leaves the shadow registers in the north band and may cross
-  the die's full height, while the partition compares it with the symbols and
-  updates the pilot scores. The partition's constraints describe it with a
-  virtual clk_qtr of 4.0 ns whose edges fall on clk_core edges, so it is timed
-  to the next clk_core edge.
-* The clk_core outputs leave registers, so the partition needs only its clock
-  to output and a buffer. The top needs the wire to mid-height and the
-  majority vote ahead of the pop register, and the hold buffers ahead of the
-  SRAM inputs.
-* The descriptor outputs leave clk_half registers, and the top needs most of
-  the 2.0 ns cycle for the wire to the tracker and the order logic, which takes
-  the latest lane's claim in the same cycle.
-* In shift mode the top's 3.0 ns grows by 1.0 ns for the wire from the north
-  band to the partition.
+The descriptor outputs leave clk_half registers, and the top keeps most of the
+2.0 ns cycle for the wire to the tracker and the order logic, which takes the
+latest lane's claim in the same cycle. The configuration inputs are
+quasi-static copies of the clk_qtr shadows and are timed against clk_core,
+the faster clock. In shift mode the top's 3.0 ns grows by 0.5 ns for the wire
+from the north band to the partition.
 
 The environment is the same at both levels. Every input is driven by
 ``BUFx2_ASAP7_75t_R``, every clock input (``clk_core``, ``hclk`` and
