@@ -6,7 +6,7 @@ include tools/tools.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-timing lane-eqcheck lane-early lane-image lane-views
 .PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-signoff lane-routed-image lane-routed-timing
-.PHONY: check-floorplan check-floorplan-fails
+.PHONY: check-floorplan check-floorplan-fails check-connect check-connect-fails
 .PHONY: check-clocks check-clocks-fails check-cells check-cells-fails check-scan check-scan-fails
 
 # kit
@@ -210,6 +210,18 @@ check-floorplan-fails: lane-place
 	! $(CHECK_FLOORPLAN) --config tests/cases/fau_lane_config_m7.mk > $(LANE)/check_floorplan_fails.log 2>&1
 	grep -q 'MAX_ROUTING_LAYER' $(LANE)/check_floorplan_fails.log
 
+# supply pins connected and macros legal in the placed partition
+connect_check = CONNECT_LEFS="$(CELL_LEFS)" CONNECT_DEF=$(1) $(call route_script,scripts/check_connect.tcl,$(2))
+
+check-connect: lane-place
+	$(call connect_check,$(LANE_PLACED_DEF),$(LANE)/connect.log)
+	grep -h '^connect:' $(LANE)/connect.log
+
+check-connect-fails: lane-place
+	sed -f tests/cases/supply_cut.sed $(LANE_PLACED_DEF) > $(LANE)/connect_cut.def
+	! $(call connect_check,$(LANE)/connect_cut.def,$(LANE)/connect_fails.log)
+	grep -q '^connect: FAIL supply pin' $(LANE)/connect_fails.log
+
 # clock trees of the routed partition, one corner a session
 lane_clocks = PLATFORM_DIR=$(PLATFORM_DIR) CLOCKS_CORNER=$(1) CLOCKS_LIBS="$(2)" $(3) \
   $(call route_script,scripts/check_clocks.tcl,$(4))
@@ -264,5 +276,5 @@ lane-signoff: lane-gds check-clocks check-cells check-scan
 	  status=$$?; tail -n 1 $(LANE)/signoff.log; exit $$status
 
 # top level
--include flow/fau_top.mk
+-include tools/top.mk
 

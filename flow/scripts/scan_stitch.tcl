@@ -251,3 +251,6 @@ while {[llength [input_pins $enable_net]] > 24} {
   puts "scan: scan_en level $level of $count buffers"
 }
 puts "scan: scan_en root drives [llength [input_pins $enable_net]] pins"
+
+# the new buffers and latches join the supply nets
+global_connect
