@@ -1,0 +1,112 @@
+# placement regions of the top's bands, after the scan flops are in
+# Each region holds its group's cells and admits others, so that port,
+# repair and clock buffers can still sit beside them.
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDefUnits]}
+}
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+
+# placed macros by lane
+set lanes {}
+set memories {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fau_lane" && [regexp {u_lane(\d+)$} $name -> index]} {
+    dict set lanes $index [$inst getBBox]
+  } elseif {$master eq "fakeregfile_128x64" && [regexp {u_ram(\d+)_(lo|hi)} $name -> index half]} {
+    dict set memories $index $half [$inst getBBox]
+  }
+}
+
+proc make_region {name boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+  }
+  set group [odb::dbGroup_create $region $name]
+  return $group
+}
+
+# cells by the name of the register or unit they belong to
+proc fill_group {group pattern {select {}}} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp $pattern $name -> index]} {
+      continue
+    }
+    if {$select ne "" && ![apply $select $index]} {
+      continue
+    }
+    $group addInst $inst
+    incr count
+  }
+  return $count
+}
+
+set word 128
+set column 3.24
+
+# east output register column, each lane in its own row beside its fec pins
+for {set index 0} {$index < $plan_lanes} {incr index} {
+  set box [dict get $lanes $index]
+  set bottom [expr {[um [$box yMin]] - $plan_channel / 2}]
+  set top [expr {[um [$box yMax]] + $plan_channel / 2}]
+  set group [make_region output_$index [list [list [expr {$core_right - $column}] [expr {max($bottom, $core_bottom)}] $core_right [expr {min($top, $core_top)}]]]]
+  set count [fill_group $group {^u_crossbar\.fec_data\[(\d+)\]} [list bit "expr {\$bit / $word == $index}"]]
+  puts "bands: output_$index holds $count cells"
+}
+
+# memory output registers beside each lane's memory pair
+for {set index 0} {$index < $plan_lanes} {incr index} {
+  set box [dict get $memories $index hi]
+  set left [expr {[um [$box xMax]] + $plan_row_halo}]
+  set group [make_region capture_$index [list [list $left [um [$box yMin]] [expr {$left + $column}] [um [$box yMax]]]]]
+  set count [fill_group $group {^u_window\.capture_data\[(\d+)\]} [list bit "expr {\$bit / $word == $index}"]]
+  puts "bands: capture_$index holds $count cells"
+}
+
+# crossbar band in the east half of the space between the memory registers
+# and the output column, centred between lanes 3 and 4 and half the stack high;
+# the selects fan out to every row, so the band sits nearer the outputs
+set middle [expr {([um [[dict get $lanes 3] yMin]] + [um [[dict get $lanes 4] yMax]]) / 2}]
+set half_height [expr {([um [[dict get $lanes 0] yMax]] - [um [[dict get $lanes 7] yMin]]) / 4}]
+set capture_right [expr {[um [[dict get $memories 0 hi] xMax]] + $plan_row_halo + $column}]
+set right [expr {$core_right - $column - $plan_row_halo}]
+set left [expr {max($capture_right + $plan_row_halo, ($capture_right + $right) / 2)}]
+set group [make_region crossbar [list [list $left [expr {$middle - $half_height}] $right [expr {$middle + $half_height}]]]]
+set count [fill_group $group {^u_window\.read_data\[(\d+)\]}]
+incr count [fill_group $group {^u_crossbar\.(select|pending_select)\[(\d+)\]}]
+puts "bands: crossbar holds $count cells"
+
+# north band: bus registers, configuration, statistics and shadows, with the
+# hclk test mux and reset synchronizer beside the hclk pin
+set lane_top [um [[dict get $lanes 0] yMax]]
+set group [make_region north [list [list $core_left [expr {$lane_top + $plan_row_halo}] $core_right $core_top]]]
+set count [fill_group $group {^u_control\.(.*)}]
+incr count [fill_group $group {^u_clock_reset\.(u_hclk_.*)}]
+puts "bands: north holds $count cells"
+
+# south band: test muxes, root gates, dividers and reset synchronizers at the
+# foot of the clock trunk
+set lane_box [dict get $lanes 7]
+set trunk [expr {([um [$lane_box xMin]] + [um [$lane_box xMax]]) / 2}]
+set group [make_region south [list [list [expr {$trunk - 10.0}] $core_bottom [expr {$trunk + 10.0}] [expr {[um [$lane_box yMin]] - $plan_row_halo}]]]]
+# the partitions' registered resets stay free, to sit by their partitions
+set count [fill_group $group {^u_clock_reset\.(.*)} {name {expr {![string match u_hclk_* $name] && ![string match lane_reset* $name]}}}]
+puts "bands: south holds $count cells"
