@@ -44,6 +44,7 @@ module fau_tracker_lane
 
   lock_state_t state;
   logic present_half;
+  logic [COUNT_WIDTH-1:0] base_half;
   logic [3:0] tally;
   logic [4:0] tally_next;
   logic [COUNT_WIDTH-1:0] expected_push;
@@ -67,6 +68,17 @@ module fau_tracker_lane
     end
   end
 
+  // The base is taken into clk_half before its adders, so that they get the
+  // whole clk_half cycle. It is set a few cycles after readmission, long before
+  // the lane's first token arrives here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_half <= '0;
+    end else begin
+      base_half <= base;
+    end
+  end
+
   // expected block start in common words, and as a push index
   // expected_push trails a state change by one cycle, well inside the
   // 64 words to the lane's next token.
@@ -76,7 +88,7 @@ module fau_tracker_lane
     if (!rst_n) begin
       expected_push <= '0;
     end else begin
-      expected_push <= position - base;
+      expected_push <= position - base_half;
     end
   end
 
@@ -114,7 +126,7 @@ module fau_tracker_lane
       end else if (restart) begin
         state <= direct_lock ? LOCKED : VERIFY;
         tally <= direct_lock ? 4'd0 : 4'd1;
-        origin <= base + desc_count - {desc_seq, {BLOCK_BITS{1'b0}}};
+        origin <= base_half + desc_count - {desc_seq, {BLOCK_BITS{1'b0}}};
         expected_seq <= desc_seq + 1'b1;
         offset <= desc_offset;
         claim_table[desc_seq[0]] <= token_claim;
