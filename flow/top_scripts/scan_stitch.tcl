@@ -273,3 +273,6 @@ while {1} {
   }
   puts "scan: scan_en level $level has $count buffers"
 }
+
+# the new buffers and latches join the supply nets
+global_connect
