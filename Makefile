@@ -278,3 +278,40 @@ lane-signoff: lane-gds check-clocks check-cells check-scan
 # top level
 -include tools/top.mk
 
+
+# continuous integration: the functional checks on the sources, the partition
+# through global placement with its equivalence, early sign-off and floorplan
+# checks, and the top's early sign-off on its synthesized netlist, which uses
+# views of the placed partition
+CI := $(BUILD)/ci
+LANE_PLACED_VIEWS := $(LANE)/placed_views
+LANE_PLACED_VIEWS_KEY := $(call key,flow/scripts/views.tcl $(LANE_FUNC_SDC),$(LANE_PLACE_KEY))
+
+.PHONY: ci ci-function ci-lane ci-top lane-placed-views
+
+lane_placed_view = VIEW_PLACED=1 VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$(LANE)/fau_lane_views.sdc \
+  VIEW_DIR=$(LANE_PLACED_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(call route_script,flow/scripts/views.tcl,$(LANE_PLACED_VIEWS)/views_$(1).log)
+
+lane-placed-views: $(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
+
+$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY): $(LANE)/place.$(LANE_PLACE_KEY)
+	rm -rf $(LANE_PLACED_VIEWS)
+	mkdir -p $(LANE_PLACED_VIEWS)
+	grep -v set_driving_cell $(LANE_FUNC_SDC) > $(LANE)/fau_lane_views.sdc
+	$(call lane_placed_view,slow,$(SLOW_LIBS))
+	$(call lane_placed_view,typical,$(TYPICAL_LIBS))
+	$(call lane_placed_view,fast,$(FAST_LIBS))
+	touch $@
+
+ci: ci-function ci-lane ci-top
+
+ci-function:
+	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_function
+	signoff run signoff/fau_top.toml --only lock,design,bench,mutants --out $(CI)/top_function
+
+ci-lane: lane-place check-connect check-connect-fails lane-eqcheck lane-early check-floorplan check-floorplan-fails
+
+ci-top: lane-placed-views
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI) LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
+	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
+	signoff run signoff/fau_top.toml -D lane=$(LANE_PLACED_VIEWS) --early $(CI)/fau_top/synth/fau_top.v --out $(CI)/top_early
