@@ -27,7 +27,7 @@ plusarg.
      - The marker search reads the input register, and the latest lane's read
        delay is 2. The select is staged in clk_core and loads at the edge at
        which the frame's first word enters the read-data registers.
-     - +test=permute
+     - +test=order
    * - R2
      - Lane 2's valid drops for two cycles. The common pop waits for it, and the
        latest lane's latency rises from 8 to 10, then falls back to 8 when lane
@@ -125,16 +125,16 @@ settled in the specification.
        eight aligned lanes is found by elimination. Otherwise the previous
        order is kept and ``fec_aligned`` stays low until a frame start gives a
        known order.
-     - +test=corrupt
+     - +test=tokens
    * - S2
      - The block's latest lane is lost, or a later lane returns. Nothing states
        when the other lanes' read delays change or what the outputs show while
        they do.
      - medium
-     - All read delays move together at the new latest lane's frame start.
-       Words are skipped when it moves earlier and repeated with
+     - All read delays move together at the new latest lane's next block
+       start. Words are skipped when it moves earlier and repeated with
        ``fec_valid`` low when it moves later, and ``fec_aligned`` is low until
-       that frame start.
+       a later frame start with a known order.
      - +test=latest
    * - S3
      - A pop schedule taken from the present lanes moves by one cycle when the
@@ -152,4 +152,4 @@ settled in the specification.
      - medium
      - The marker replaces the pilot. The four symbols of every sync match are
        left out of the pilot scores and the error count.
-     - +test=pilot
+     - +test=pilots
