@@ -1,5 +1,5 @@
 # top level: synthesis with the partition's and the memory's views as cells,
-# then the layout flow through global placement
+# then the layout flow through placement
 
 .PHONY: top-synth top-floorplan top-place top-timing top-early top-image
 
@@ -27,11 +27,14 @@ MEMORY_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 LANE_VIEWS ?= $(abspath $(LANE))
 LANE_VIEWS_DONE ?= $(LANE)/views.$(LANE_VIEWS_KEY)
 TOP_SLOW_LIBS := $(SLOW_LIBS) $(MEMORY_LIB) $(LANE_VIEWS)/fau_lane_slow.lib
+TOP_TYPICAL_LIBS := $(TYPICAL_LIBS) $(MEMORY_LIB) $(LANE_VIEWS)/fau_lane_typical.lib
+TOP_FAST_LIBS := $(FAST_LIBS) $(MEMORY_LIB) $(LANE_VIEWS)/fau_lane_fast.lib
 TOP_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(LANE_VIEWS)/fau_lane.lef
 
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) tools/top_synth.tcl tools/top.mk $(TOP_FUNC_SDC) $(LANE_VIEWS)/fau_lane_slow.lib,)
-TOP_FLOORPLAN_KEY := $(call key,$(TOP_CONFIG) $(wildcard $(TOP_FLOW_SCRIPTS)/*.tcl) flow/scripts/scan_swap.tcl,$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call key,flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_FLOORPLAN_KEY := $(call key,$(TOP_CONFIG) $(addprefix $(TOP_FLOW_SCRIPTS)/,outline.tcl floorplan.tcl plan.tcl pdn.tcl \
+  flow_constraints.tcl open_gates.tcl) flow/scripts/scan_swap.tcl,$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
 
 top-synth: $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -60,13 +63,13 @@ $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
 	  $(call route_script,flow/scripts/export.tcl,$(TOP)/export_floorplan.log)
 	touch $@
 
-# bands, global placement and scan chains
+# bands, global placement, scan chains, repair and legal placement
 $(TOP)/place.$(TOP_PLACE_KEY): FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 $(TOP)/place.$(TOP_PLACE_KEY): $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY)
 	rm -rf $(TOP)/place.*
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) > $(TOP)/place.log 2>&1
-	EXPORT_DB=$(TOP_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$(TOP_PLACED_DEF) \
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-place) > $(TOP)/place.log 2>&1
+	EXPORT_DB=$(TOP_RESULTS)/3_place.odb EXPORT_DEF=$(TOP_PLACED_DEF) \
 	  $(call route_script,flow/scripts/export.tcl,$(TOP)/export_place.log)
 	touch $@
 
@@ -77,7 +80,7 @@ top-timing: top-place
 	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP)/timing/$(mode).sdc;)
 	$(foreach mode,func shift,PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(TOP_SLOW_LIBS)" \
-	  REPORT_DB=$(TOP_RESULTS)/3_3_place_gp.odb REPORT_SDC=$(TOP)/timing/$(mode).sdc REPORT_OUT=$(TOP)/timing/$(mode)_slow \
+	  REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP)/timing/$(mode).sdc REPORT_OUT=$(TOP)/timing/$(mode)_slow \
 	  $(call route_script,flow/scripts/report_timing.tcl,$(TOP)/timing/$(mode)_slow.log);)
 	tail -n 3 $(TOP)/timing/func_slow.log $(TOP)/timing/shift_slow.log
 
