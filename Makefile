@@ -279,25 +279,30 @@ lane-signoff: lane-gds check-clocks check-cells check-scan
 -include tools/top.mk
 
 # top level, clock tree to GDS
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-timing top-routed-image
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-timing top-routed-image
 
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fau_top/base
 TOP_FINAL_DEF := $(TOP)/final.def
 TOP_FINAL_NETLIST := $(TOP)/final.v
 TOP_GDS := $(TOP)/final.gds
 TOP_ROUTED_IMAGE := doc/images/fau_top_routed.png
+# hold slack that the last repair aims for: a few ps, because flat timing
+# reads hold inside the partitions a little worse than their views
+TOP_ECO_HOLD_MARGIN := 5
 TOP_FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 
 TOP_CTS_KEY := $(call key,flow/fau_top/clock.mk $(addprefix $(TOP_FLOW_SCRIPTS)/,clock_trunk.tcl clock_match.tcl \
   clock_groups.tcl trunk_layers.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call key,flow/fau_top/route.mk $(TOP_FLOW_SCRIPTS)/clock_retune.tcl flow/scripts/report_timing.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call key,flow/fau_top/route.mk,$(TOP_GRT_KEY))
-TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN))
+TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ECO_KEY))
 TOP_GDS_KEY := $(call key,flow/scripts/gds_pins.py $(LANE_VIEWS)/fau_lane.gds,$(TOP_FINAL_KEY))
 
 top-cts: $(TOP)/cts.$(TOP_CTS_KEY)
 top-grt: $(TOP)/grt.$(TOP_GRT_KEY)
 top-route: $(TOP)/route.$(TOP_ROUTE_KEY)
+top-eco: $(TOP)/eco.$(TOP_ECO_KEY)
 top-final: $(TOP)/final.$(TOP_FINAL_KEY)
 top-gds: $(TOP)/gds.$(TOP_GDS_KEY)
 
@@ -345,30 +350,53 @@ $(TOP)/route.$(TOP_ROUTE_KEY): $(TOP)/grt.$(TOP_GRT_KEY)
 	grep -h 'Number of violations\|Total wire length =' $(TOP_LOGS)/5_2_route.log | tail -n 2
 	touch $@
 
+# the last hold misses, in both modes at SS and FF, by a script on the routed
+# database; its result stands in a flow variant of its own as the filled
+# database that the final report takes up
+TOP_ECO := $(TOP)/eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fau_top/eco
+TOP_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
+
+$(TOP)/eco.$(TOP_ECO_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
+	rm -f $(TOP)/eco.* $(TOP)/final.* $(TOP)/gds.*
+	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_ECO)/$(mode).sdc;)
+	ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO)/eco.log)
+	grep '^eco:' $(TOP_ECO)/eco.log
+	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	touch $@
+
 # final database, its DEF and netlist for sign-off
-$(TOP)/final.$(TOP_FINAL_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS)
-$(TOP)/final.$(TOP_FINAL_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
+$(TOP)/final.$(TOP_FINAL_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
+$(TOP)/final.$(TOP_FINAL_KEY): $(TOP)/eco.$(TOP_ECO_KEY)
 	rm -f $(TOP)/final.* $(TOP)/gds.*
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-finish) > $(TOP)/final.log 2>&1
-	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL_NETLIST)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-6_final.sdc do-6_report) > $(TOP)/final.log 2>&1
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FINAL_NETLIST)
 	touch $@
 
 # the flow's GDS merge with the partitions' layouts, pin shapes copied to the
 # drawing datatype
-$(TOP)/gds.$(TOP_GDS_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS)
+$(TOP)/gds.$(TOP_GDS_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
 $(TOP)/gds.$(TOP_GDS_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
 	rm -f $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-gds) > $(TOP)/gds.log 2>&1
-	$(PYTHON) flow/scripts/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP_GDS)
+	$(PYTHON) flow/scripts/gds_pins.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_GDS)
 	touch $@
 
 # setup and hold of the routed top on extracted wires, at SS and FF
 top-routed-timing: top-final
-	$(call top_report,routed,$(TOP_RESULTS)/6_final.odb,func,$(TOP_SLOW_LIBS),routed_func_slow)
-	$(call top_report,routed,$(TOP_RESULTS)/6_final.odb,func,$(TOP_FAST_LIBS),routed_func_fast)
-	$(call top_report,routed,$(TOP_RESULTS)/6_final.odb,shift,$(TOP_SLOW_LIBS),routed_shift_slow)
-	$(call top_report,routed,$(TOP_RESULTS)/6_final.odb,shift,$(TOP_FAST_LIBS),routed_shift_fast)
+	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,func,$(TOP_SLOW_LIBS),routed_func_slow)
+	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,func,$(TOP_FAST_LIBS),routed_func_fast)
+	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,shift,$(TOP_SLOW_LIBS),routed_shift_slow)
+	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,shift,$(TOP_FAST_LIBS),routed_shift_fast)
 	tail -n 3 $(TOP)/timing/routed_*.log
 
 # the top's own checks on the routed layout
@@ -390,7 +418,7 @@ flat_run = mkdir -p $(TOP_FLAT); \
 
 # the top's extracted wires, written by its routed timing report
 $(TOP_SPEF): $(TOP)/final.$(TOP_FINAL_KEY)
-	$(call top_report,routed,$(TOP_RESULTS)/6_final.odb,func,$(TOP_SLOW_LIBS),routed_func_slow)
+	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,func,$(TOP_SLOW_LIBS),routed_func_slow)
 
 check-top-flat: $(TOP_SPEF)
 	status=0; \

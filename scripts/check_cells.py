@@ -12,6 +12,7 @@ SLVT = re.compile(r"_ASAP7_75t_SL$")
 def read_lef(paths):
     cells = {}
     sites = {}
+    blocks = set()
     name = None
     site = None
     for path in paths:
@@ -27,11 +28,13 @@ def read_lef(paths):
                     site = None
                 elif words[0] == "MACRO":
                     name = words[1]
+                elif name and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(name)
                 elif name and words[0] == "SIZE":
                     cells[name] = float(words[1]) * float(words[3])
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
-    return cells, sites
+    return cells, sites, blocks
 
 
 def read_def(path):
@@ -54,7 +57,7 @@ def main():
     parser.add_argument("--max-utilization", type=float, default=0.70)
     arguments = parser.parse_args()
 
-    cells, sites = read_lef(arguments.lef)
+    cells, sites, blocks = read_lef(arguments.lef)
     units, rows, masters = read_def(arguments.def_file)
 
     unknown = sorted({master for master in masters if master not in cells})
@@ -64,6 +67,8 @@ def main():
         return 1
 
     core_area = sum(int(columns) * int(step) / units * int(lines) * sites[site] for site, columns, lines, step in rows)
+    # macros stand outside the rows, so they count neither as cells nor in the area
+    masters = [master for master in masters if master not in blocks]
     logic = [master for master in masters if not PHYSICAL_ONLY.match(master)]
     if not logic:
         print("cells: no logic cells in the layout")

@@ -7,6 +7,8 @@ import sys
 
 CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(L|R|SL)\s+\S+\s*\(", re.M)
 PORT = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", re.M)
+NETLIST_MODULE = re.compile(r"^module\s+(\w+)\b(.*?)^endmodule", re.M | re.S)
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\?\S+\s*\(", re.M)
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", re.M | re.S)
 PRIMITIVE = re.compile(r"^primitive\s+(\w+).*?^endprimitive", re.M | re.S)
 SCAN_FLOP = re.compile(r"^SDF")
@@ -42,36 +44,41 @@ def cell_models(used, modules, primitives):
     return "\n".join(lines)
 
 
-def bench(top, ports, flops, chains):
+def bench(top, ports, flops, chains, clocks, ties, longest):
     connections = []
+    scan_width = 1
     for direction, width, name in ports:
-        if name in ("clk_core", "clk_half"):
+        if name == "scan_in" and width:
+            scan_width = int(re.match(r"\[(\d+):", width).group(1)) + 1
+        if name in clocks:
             connections.append(f".{name}(clock)")
-        elif name == "scan_en":
-            connections.append(f".{name}(1'b1)")
+        elif name in ties:
+            connections.append(f".{name}({ties[name]})")
         elif name == "scan_in":
             connections.append(f".{name}(scan_in)")
         elif name == "scan_out":
             connections.append(f".{name}(scan_out)")
         elif direction == "input":
             connections.append(f".{name}('0)")
-    cycles = flops + MARGIN
+    pins = ", ".join(str(chain) for chain in chains)
     return f"""`timescale 1ns/1ps
 module scan_tb;
   localparam int FLOPS = {flops};
-  localparam int CHAINS = {chains};
-  localparam int CYCLES = FLOPS + {MARGIN};
+  localparam int CHAINS = {len(chains)};
+  localparam int LONGEST = {longest};
+  localparam int CYCLES = LONGEST + {MARGIN};
+  localparam int PIN [CHAINS] = '{{{pins}}};
 
   logic clock = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-  wire [CHAINS-1:0] scan_out;
+  logic [{scan_width - 1}:0] scan_in = '0;
+  wire [{scan_width - 1}:0] scan_out;
   logic sent [CHAINS][CYCLES];
   logic seen [CHAINS][CYCLES];
 
   {top} dut ({", ".join(connections)});
 
   // a bit in at each falling edge, scan_out read just before each rising edge
-  // both clock pins take scan_clk, as the top's test muxes give it in shift mode
+  // every clock port named takes the shift clock, as the test muxes give it
   initial begin
     int lag [CHAINS];
     int total;
@@ -82,11 +89,11 @@ module scan_tb;
       #1;
       for (int chain = 0; chain < CHAINS; chain++) begin
         sent[chain][cycle] = $urandom_range(0, 1);
-        scan_in[chain] = sent[chain][cycle];
+        scan_in[PIN[chain]] = sent[chain][cycle];
       end
       #3;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain][cycle] = scan_out[chain];
+        seen[chain][cycle] = scan_out[PIN[chain]];
       end
       #1 clock = 1'b1;
       #5 clock = 1'b0;
@@ -97,7 +104,7 @@ module scan_tb;
     complete = 1'b1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       lag[chain] = 0;
-      for (int length = 1; length <= FLOPS && lag[chain] == 0; length++) begin
+      for (int length = 1; length <= LONGEST && lag[chain] == 0; length++) begin
         found = 1'b1;
         for (int cycle = length; cycle < CYCLES; cycle++) begin
           if (seen[chain][cycle] !== (sent[chain][cycle - length] ^ length[0])) begin
@@ -110,10 +117,10 @@ module scan_tb;
         end
       end
       if (lag[chain] == 0) begin
-        $display("scan: chain %0d: no pattern at scan_out[%0d] after up to %0d edges", chain, chain, FLOPS);
+        $display("scan: chain %0d: no pattern at scan_out[%0d] after up to %0d edges", PIN[chain], PIN[chain], LONGEST);
         complete = 1'b0;
       end else begin
-        $display("scan: chain %0d: %0d flops, pattern at scan_out[%0d] %s", chain, lag[chain], chain,
+        $display("scan: chain %0d: %0d flops, pattern at scan_out[%0d] %s", PIN[chain], lag[chain], PIN[chain],
                  lag[chain] % 2 ? "inverted" : "upright");
       end
       total += lag[chain];
@@ -131,33 +138,69 @@ endmodule
 """
 
 
+def scan_flops(texts, top):
+    # scan flops of the top module and of every module it instantiates, each
+    # counted once for each instance
+    modules = {}
+    for text in texts:
+        for match in NETLIST_MODULE.finditer(text):
+            modules[match.group(1)] = match.group(2)
+
+    def count(name):
+        body = modules[name]
+        total = sum(1 for match in CELL.finditer(body) if SCAN_FLOP.match(match.group(1)))
+        for match in INSTANCE.finditer(body):
+            if match.group(1) in modules and match.group(1) != name:
+                total += count(match.group(1))
+        return total
+
+    return count(top) if top in modules else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="testbench and cell models for a scan shift of a netlist")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="the top's netlist, then those of its hardened blocks")
     parser.add_argument("--top", default="fau_lane")
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--model", nargs="*", default=[], help="simulation models of macros")
     parser.add_argument("--chains", type=int, default=2)
+    parser.add_argument("--first-chain", type=int, default=0, help="scan port bit of the first chain")
+    parser.add_argument("--clock", nargs="+", default=["clk_core", "clk_half"], help="ports that take the shift clock")
+    parser.add_argument("--tie", nargs="+", default=["scan_en=1"], help="inputs held at a value, as PORT=VALUE")
+    parser.add_argument("--longest", type=int, default=0, help="longest chain looked for; default all scan flops")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    text = pathlib.Path(arguments.netlist).read_text()
-    header = re.search(r"^module\s+%s\b.*?;(.*?)(?=^\s*wire|^\s*\w+_ASAP7)" % arguments.top, text, re.M | re.S)
+    texts = [pathlib.Path(netlist).read_text() for netlist in arguments.netlist]
+    header = re.search(r"^module\s+%s\b.*?;(.*?)(?=^\s*wire|^\s*\w+_ASAP7)" % arguments.top, texts[0], re.M | re.S)
     if not header:
-        print(f"scan: no module {arguments.top} in {arguments.netlist}")
+        print(f"scan: no module {arguments.top} in {arguments.netlist[0]}")
         return 1
     ports = [(direction, width, name) for direction, width, name in PORT.findall(header.group(1))]
-    used = set(CELL.findall(text))
-    flops = sum(1 for match in CELL.finditer(text) if SCAN_FLOP.match(match.group(1)))
+    used = set()
+    for text in texts:
+        used |= set(CELL.findall(text))
+    flops = scan_flops(texts, arguments.top)
     if not flops or not any(name == "scan_out" for _, _, name in ports):
         print("scan: no scan flops or no scan_out port")
         return 1
+    ties = dict(item.split("=", 1) for item in arguments.tie)
+    names = {name for _, _, name in ports}
+    unknown = sorted((set(ties) | set(arguments.clock)) - names)
+    if unknown:
+        print(f"scan: no port {', '.join(unknown)} on {arguments.top}")
+        return 1
+    ties = {name: f"1'b{value}" for name, value in ties.items()}
+    chains = list(range(arguments.first_chain, arguments.first_chain + arguments.chains))
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     modules, primitives = kit_models(arguments.models)
     (out / "cells.v").write_text(cell_models(used, modules, primitives))
-    (out / "scan_tb.sv").write_text(bench(arguments.top, ports, flops, arguments.chains))
-    (out / "files.f").write_text(f"{out / 'cells.v'}\n{pathlib.Path(arguments.netlist).resolve()}\n{out / 'scan_tb.sv'}\n")
+    (out / "scan_tb.sv").write_text(bench(arguments.top, ports, flops, chains, arguments.clock, ties,
+                                          arguments.longest or flops))
+    files = [out / "cells.v"] + [pathlib.Path(path).resolve() for path in arguments.model + arguments.netlist]
+    (out / "files.f").write_text("".join(f"{path}\n" for path in files + [out / "scan_tb.sv"]))
     print(f"scan: {flops} scan flops, {len(used)} cell types, bench in {out}")
     return 0
 

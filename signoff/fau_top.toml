@@ -28,7 +28,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fau_lane"
 lef = "$lane/fau_lane.lef"
-gds = "$lane/flow/results/asap7/fau_lane/base/6_final.gds"
+gds = "$lane/fau_lane.gds"
 lib = { slow = "$lane/fau_lane_slow.lib", typical = "$lane/fau_lane_typical.lib", fast = "$lane/fau_lane_fast.lib" }
 
 # In functional mode the chains' last flops still drive the scan outputs, which
@@ -37,6 +37,11 @@ lib = { slow = "$lane/fau_lane_slow.lib", typical = "$lane/fau_lane_typical.lib"
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the top's chains pass from one clock tree to the next"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -42,5 +42,14 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.55
+# the timing-driven placer repairs at overflows of 0.3 and 0.18; buffers from
+# the first pass were left far from their drivers once the bands had
+# contracted, so only the second pass is kept
+export GPL_KEEP_OVERFLOW = 0.2
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+
+
+# clock tree, and routing to the final layout
+include $(TOP_FLOW)/clock.mk
+include $(TOP_FLOW)/route.mk

@@ -62,6 +62,16 @@ proc fill_group {group pattern {select {}}} {
 set word 128
 set column 3.24
 
+# cell area of a group, to size its band
+proc group_area {group} {
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
 # east output register column, each lane in its own row beside its fec pins
 for {set index 0} {$index < $plan_lanes} {incr index} {
   set box [dict get $lanes $index]
@@ -82,31 +92,54 @@ for {set index 0} {$index < $plan_lanes} {incr index} {
 }
 
 # crossbar band in the east half of the space between the memory registers
-# and the output column, centred between lanes 3 and 4 and half the stack high;
-# the selects fan out to every row, so the band sits nearer the outputs
+# and the output column, centred between lanes 3 and 4
+# The selects fan out to every row, so the band sits nearer the outputs. The
+# band is only as tall as its cells need: the eight read-data words of a bit
+# then meet in one place, and the wires from the rows and to the outputs run
+# straight to it.
 set middle [expr {([um [[dict get $lanes 3] yMin]] + [um [[dict get $lanes 4] yMax]]) / 2}]
-set half_height [expr {([um [[dict get $lanes 0] yMax]] - [um [[dict get $lanes 7] yMin]]) / 4}]
 set capture_right [expr {[um [[dict get $memories 0 hi] xMax]] + $plan_row_halo + $column}]
 set right [expr {$core_right - $column - $plan_row_halo}]
 set left [expr {max($capture_right + $plan_row_halo, ($capture_right + $right) / 2)}]
-set group [make_region crossbar [list [list $left [expr {$middle - $half_height}] $right [expr {$middle + $half_height}]]]]
+set group [make_region crossbar {}]
 set count [fill_group $group {^u_window\.read_data\[(\d+)\]}]
 incr count [fill_group $group {^u_crossbar\.(select|pending_select)\[(\d+)\]}]
-puts "bands: crossbar holds $count cells"
+set half_height [expr {[plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($right - $left)}] $plan_row] / 2}]
+odb::dbBox_create [$group getRegion] {*}[lmap value [list $left [expr {$middle - $half_height}] $right [expr {$middle + $half_height}]] { dbu $value }]
+puts [format "bands: crossbar holds %d cells in %.1f um" $count [expr {2 * $half_height}]]
+
+# tracker and window control at mid-height, west of the crossbar band, where
+# the eight partitions' descriptor pins and memories are nearest on average
+# The advance control stays free: its one-cycle paths from every partition's
+# push pins want it beside the partitions' east ends.
+set control_right [expr {$left - $plan_row_halo}]
+set control_left [expr {$capture_right + $plan_row_halo}]
+set group [make_region control {}]
+set count [fill_group $group {^u_tracker\.(.*)}]
+incr count [fill_group $group {^u_window\.(.*)} {name {expr {![string match capture_data* $name] && ![string match read_data* $name]}}}]
+set half_height [expr {[plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($control_right - $control_left)}] $plan_row] / 2}]
+odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left [expr {$middle - $half_height}] $control_right [expr {$middle + $half_height}]] { dbu $value }]
+puts [format "bands: control holds %d cells in %.1f um" $count [expr {2 * $half_height}]]
 
 # north band: bus registers, configuration, statistics and shadows, with the
-# hclk test mux and reset synchronizer beside the hclk pin
-set lane_top [um [[dict get $lanes 0] yMax]]
-set group [make_region north [list [list $core_left [expr {$lane_top + $plan_row_halo}] $core_right $core_top]]]
+# hclk reset synchronizer, over the east region under the bus pins
+# A strip across the whole die would spread the counters over 200 um, so the
+# band takes the width east of the memories and the depth its cells need.
+set group [make_region north {}]
 set count [fill_group $group {^u_control\.(.*)}]
-incr count [fill_group $group {^u_clock_reset\.(u_hclk_.*)}]
-puts "bands: north holds $count cells"
+incr count [fill_group $group {^u_clock_reset\.(u_hclk_reset_sync.*)}]
+set north_right [expr {$core_right - $column - $plan_row_halo}]
+set depth [plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($north_right - $control_left)}] $plan_row]
+odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left [expr {$core_top - $depth}] $north_right $core_top] { dbu $value }]
+puts [format "bands: north holds %d cells in %.1f um" $count $depth]
 
 # south band: test muxes, root gates, dividers and reset synchronizers at the
 # foot of the clock trunk
+# The hclk test mux stands here too, so that in shift mode scan_clk enters
+# every tree at one place and the trees can be matched from there.
 set lane_box [dict get $lanes 7]
 set trunk [expr {([um [$lane_box xMin]] + [um [$lane_box xMax]]) / 2}]
 set group [make_region south [list [list [expr {$trunk - 10.0}] $core_bottom [expr {$trunk + 10.0}] [expr {[um [$lane_box yMin]] - $plan_row_halo}]]]]
 # the partitions' registered resets stay free, to sit by their partitions
-set count [fill_group $group {^u_clock_reset\.(.*)} {name {expr {![string match u_hclk_* $name] && ![string match lane_reset* $name]}}}]
+set count [fill_group $group {^u_clock_reset\.(.*)} {name {expr {![string match u_hclk_reset_sync* $name] && ![string match lane_reset* $name]}}}]
 puts "bands: south holds $count cells"

@@ -38,9 +38,11 @@ proc instances_of {master_name} {
   return $found
 }
 
+# the placer nudges each macro until its pins lie on their layers' tracks,
+# which the router needs to reach them
 proc place_macro_at {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 

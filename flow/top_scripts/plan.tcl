@@ -13,14 +13,20 @@ set plan_channel 8.1
 set plan_north_band 8.1
 set plan_south_band 5.4
 
-# partition to its first memory (hold buffers of the memory inputs), and
-# between the two memories of a lane
-set plan_strip 2.16
+# partition to its first memory, and between the two memories of a lane
+# The strip holds the hold buffers of the memory inputs and every route
+# between the partition's east pins, the memory's west pins and the channels;
+# at 2.16 um its routes overflowed, so it takes 6.48 um.
+set plan_strip 6.48
 set plan_memory_gap 0.54
 
 # least width east of the memories: read-data registers, crossbar and the
 # output register column
 set plan_east_width 24.0
+
+# a band's registers take about a third of its cells' area: the multiplexers,
+# counters and compares beside them and their buffers take the rest
+set plan_logic_factor 3.0
 
 # halo of standard cell rows around every macro
 set plan_row_halo 0.54

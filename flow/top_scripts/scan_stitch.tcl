@@ -123,17 +123,49 @@ foreach root $::root_order {
   }
 }
 
-# four chains of equal length; a chain never ends on a synchronizer's first stage
+# four chains of equal length
 set total [llength $ordered]
 set length [expr {($total + $chains - 1) / $chains}]
 set pieces {}
 for {set index 0} {$index < $chains} {incr index} {
-  set piece [lrange $ordered [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
-  set last [lindex $piece end 1]
-  if {[regexp {sync[^.]*\.capture} [$last getName]] && [llength $piece] > 1} {
-    set piece [concat [lrange $piece 0 end-2] [list [lindex $piece end] [lindex $piece end-1]]]
+  lappend pieces [lrange $ordered [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+}
+
+# chain ends
+# In functional mode the last flop of a chain drives its scan output against
+# the fec outputs' budget, so each chain ends on the free flop nearest its
+# pin, wherever it stood. A synchronizer's first stage never ends a chain.
+proc distance_to {inst box} {
+  lassign [centre $inst] x y
+  expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
+}
+
+for {set index 0} {$index < $chains} {incr index} {
+  set box [[$block findBTerm "scan_out\[[expr {$first_chain + $index}]\]"] getBBox]
+  set best ""
+  set best_distance 0
+  for {set other 0} {$other < $chains} {incr other} {
+    set piece [lindex $pieces $other]
+    # the ends already chosen stay where they are
+    set free [expr {$other < $index ? [llength $piece] - 1 : [llength $piece]}]
+    for {set position 0} {$position < $free} {incr position} {
+      set inst [lindex $piece $position 1]
+      if {[regexp {sync[^.]*\.capture} [$inst getName]]} {
+        continue
+      }
+      set distance [distance_to $inst $box]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $other $position]
+        set best_distance $distance
+      }
+    }
   }
-  lappend pieces $piece
+  lassign $best other position
+  set item [lindex $pieces $other $position]
+  lset pieces $other [lreplace [lindex $pieces $other] $position $position]
+  lset pieces $index [concat [lindex $pieces $index] [list $item]]
+  puts [format "scan: chain %d ends on %s, %.1f um from its pin" [expr {$first_chain + $index}] \
+    [[lindex $item 1] getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # scan in: the port's buffer, made if the port has none
@@ -148,12 +180,16 @@ proc chain_input {block port master} {
   }
   set box [$bterm getBBox]
   set buffer [new_cell $block $master [string map {[ _ ] {}} $port]_buffer [$box xMin] [$box yMin]]
-  foreach iterm [input_pins $net] {
+  set loads [input_pins $net]
+  foreach iterm $loads {
     $iterm disconnect
   }
   [$buffer findITerm A] connect $net
   set out [new_net $block [string map {[ _ ] {}} $port]_buffered]
   [$buffer findITerm Y] connect $out
+  foreach iterm $loads {
+    $iterm connect $out
+  }
   return $out
 }
 
@@ -176,7 +212,16 @@ proc chain_output {block port master} {
   return [$buffer findITerm A]
 }
 
+# the partitions' chains enter through buffers of their own too, since the
+# layout flow buffers no input under case analysis
+for {set index 0} {$index < $first_chain} {incr index} {
+  chain_input $block "scan_in\[$index\]" $port_buffer_master
+}
+
 # stitch, with a lockup latch on the launching flop's clock where the root changes
+# The latch stands beside the launching flop, so that it adds no length to
+# that flop's clock net; a chain end moved to the north would otherwise drag
+# a root clock net across the die.
 set lockups 0
 for {set index 0} {$index < $chains} {incr index} {
   set piece [lindex $pieces $index]
@@ -188,7 +233,7 @@ for {set index 0} {$index < $chains} {incr index} {
     lassign $item root inst
     if {$previous ne "" && $root ne $previous} {
       incr lockups
-      lassign [centre $inst] x y
+      lassign [centre $previous_flop] x y
       set lockup [new_cell $block $lockup_master scan_lockup_$lockups $x $y]
       [$lockup findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
       [$lockup findITerm D] connect $net

@@ -1,0 +1,14 @@
+# clock tree
+# clk_core and clk_half run on the plan's trunks, built by script; the tree
+# builder takes their east branches and the roots of clk_qtr and hclk, and
+# every ratio clock is then matched to the partitions' insertion delay
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
+export CTS_ARGS = -max_skew 25 -max_slew 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(TOP_ROOT)/constraints/fau_top/func.sdc
+export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_match.tcl
+
+# repair at SS and FF
+# hold is repaired 15 ps past zero, as in the partition, because flat timing
+# reads hold a few ps worse than the views do
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,4 @@
+# the platform gives the mesh layers no resistance, which stops the final
+# report's drop analysis; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
