@@ -122,7 +122,6 @@ module fau_tracker_lane
       if (!present_half) begin
         state <= HUNT;
         tally <= '0;
-        lock_loss <= state == LOCKED;
       end else if (restart) begin
         state <= direct_lock ? LOCKED : VERIFY;
         tally <= direct_lock ? 4'd0 : 4'd1;
