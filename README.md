@@ -55,6 +55,9 @@ because the bench does not pass as a whole. RTL freeze has not been declared.
 | outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_place_3` |
 | top IR drop, top flat timing, top clocks | as the limits give | not measured yet | |
 
+The partition's figures come from its RTL as committed in 225dbfe, which is
+unchanged at d4723f2. The top's routed figures come from the RTL of ee1b53d,
+before the lock-loss change of d4723f2. The bench figures are from d4723f2.
 Figures of the top are estimates where they rest on the SRAM's single typical
 Liberty view, which carries a 10% derate.
 
