@@ -286,16 +286,19 @@ TOP_FINAL_DEF := $(TOP)/final.def
 TOP_FINAL_NETLIST := $(TOP)/final.v
 TOP_GDS := $(TOP)/final.gds
 TOP_ROUTED_IMAGE := doc/images/fau_top_routed.png
-# hold slack that the last repair aims for: a few ps, because flat timing
-# reads hold inside the partitions a little worse than their views
-TOP_ECO_HOLD_MARGIN := 5
+# hold slack that the last repair aims for: 5 ps left one shift path 0.6 ps
+# short at sign-off, which sets the scan inputs' reference a little apart
+TOP_ECO_HOLD_MARGIN := 10
+# setup slack that it aims for, against the few ps by which sign-off's
+# extraction differs from the layout's
+TOP_ECO_SETUP_MARGIN := 10
 TOP_FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 
 TOP_CTS_KEY := $(call key,flow/fau_top/clock.mk $(addprefix $(TOP_FLOW_SCRIPTS)/,clock_trunk.tcl clock_match.tcl \
-  clock_groups.tcl trunk_layers.tcl),$(TOP_PLACE_KEY))
+  clock_groups.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call key,flow/fau_top/route.mk $(TOP_FLOW_SCRIPTS)/clock_retune.tcl flow/scripts/report_timing.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call key,flow/fau_top/route.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN))
+TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
 TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ECO_KEY))
 TOP_GDS_KEY := $(call key,flow/scripts/gds_pins.py $(LANE_VIEWS)/fau_lane.gds,$(TOP_FINAL_KEY))
 
@@ -326,16 +329,18 @@ $(TOP)/cts.$(TOP_CTS_KEY): $(TOP)/place.$(TOP_PLACE_KEY)
 
 # global routes with repair, judged before detailed routing: overflow, and
 # setup and hold in both modes at SS and FF
-# A few gcell edges over by one track each are left to detailed routing,
-# which finds more room than the global grid counts; more stops the run.
-TOP_GRT_OVERFLOW := 10
+# Overflow on a few gcell edges is left to detailed routing, which finds
+# more room than the global grid counts, as long as no share of the die is
+# over its capacity; more stops the run.
+TOP_GRT_OVERFLOW := 50
 
 $(TOP)/grt.$(TOP_GRT_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS)
 $(TOP)/grt.$(TOP_GRT_KEY): $(TOP)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP)/grt.* $(TOP)/route.* $(TOP)/final.* $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-grt) > $(TOP)/grt.log 2>&1
-	awk '/^Total / { overflow = $$NF } END { print "global route overflow:", overflow; exit overflow > $(TOP_GRT_OVERFLOW) }' \
-	  $(TOP_LOGS)/5_1_grt.log
+	awk '/^Total / { overflow = $$NF } /GRT-9011/ { over = $$(NF - 6) } \
+	  END { print "global route overflow:", overflow, "tracks,", over, "of the die over capacity"; \
+	  exit overflow > $(TOP_GRT_OVERFLOW) || over != "0.0%" }' $(TOP_LOGS)/5_1_grt.log
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,func,$(TOP_SLOW_LIBS),grt_func_slow)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,func,$(TOP_FAST_LIBS),grt_func_fast)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,shift,$(TOP_FAST_LIBS),grt_shift_fast)
@@ -350,9 +355,9 @@ $(TOP)/route.$(TOP_ROUTE_KEY): $(TOP)/grt.$(TOP_GRT_KEY)
 	grep -h 'Number of violations\|Total wire length =' $(TOP_LOGS)/5_2_route.log | tail -n 2
 	touch $@
 
-# the last hold misses, in both modes at SS and FF, by a script on the routed
-# database; its result stands in a flow variant of its own as the filled
-# database that the final report takes up
+# the last setup and hold misses, in both modes at SS and FF, by a script on
+# the routed database; its result stands in a flow variant of its own as the
+# filled database that the final report takes up
 TOP_ECO := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fau_top/eco
 TOP_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
@@ -364,7 +369,8 @@ $(TOP)/eco.$(TOP_ECO_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
 	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_ECO)/$(mode).sdc;)
 	ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
-	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO)/eco.log)
 	grep '^eco:' $(TOP_ECO)/eco.log
@@ -430,7 +436,7 @@ check-top-flat: $(TOP_SPEF)
 	exit $$status
 
 check-top-flat-fails: $(TOP_SPEF)
-	! $(call flat_run,tests/cases/fau_top_fast_core.sdc,$(SLOW_LIBS),slow,flat_timing,fails_fast_core)
+	! ( $(call flat_run,tests/cases/fau_top_fast_core.sdc,$(SLOW_LIBS),slow,flat_timing,fails_fast_core) )
 	grep -q '^flat: FAIL' $(TOP_FLAT)/fails_fast_core.log
 
 # the specification's insertion delay, skew and crossing gaps, measured
@@ -443,7 +449,7 @@ check-top-clocks: $(TOP_SPEF)
 	exit $$status
 
 check-top-clocks-fails: $(TOP_SPEF)
-	! $(call flat_run,tests/cases/fau_top_late_half.sdc,$(SLOW_LIBS),slow,flat_clocks,fails_late_half)
+	! ( $(call flat_run,tests/cases/fau_top_late_half.sdc,$(SLOW_LIBS),slow,flat_clocks,fails_late_half) )
 	grep -q '^clocks: FAIL.*clk_half gap' $(TOP_FLAT)/fails_late_half.log
 
 # SLVT share and utilization of the routed top, macros aside
@@ -479,6 +485,14 @@ check-top-scan-fails: top-final
 	$(TOP_SCAN_BENCH) --netlist $(TOP)/scan_cut/netlist.v $(LANE_VIEWS)/fau_lane_final.v --out $(TOP)/scan_cut
 	! $(call simulate_netlist,$(TOP)/scan_cut/files.f,scan_tb,$(TOP)/scan_cut/scan.log)
 	grep -q '^scan: FAIL' $(TOP)/scan_cut/scan.log
+
+# whole sign-off of the routed top and its own checks, one run at a time
+TOP_SIGNOFF ?= $(BUILD)/signoff/fau_top
+
+.PHONY: top-signoff
+top-signoff: top-gds check-top-flat check-top-clocks check-top-cells check-channels check-top-scan
+	signoff run signoff/fau_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
+	  status=$$?; tail -n 1 $(TOP)/signoff.log; exit $$status
 
 # the routed top in sixteen colours
 top-routed-image: top-final

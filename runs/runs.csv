@@ -8,3 +8,13 @@ lane_route_1,fau_lane,detailed route,36.7,0.0,13.4,0,0,1756,9297,lane_route_1.rs
 lane_signoff_1,fau_lane,sign-off,40.7,0.0,13.3,0,0,1756,9297,lane_signoff_1.rst
 lane_signoff_2,fau_lane,sign-off,40.7,0.0,13.3,0,0,1756,9297,lane_signoff_1.rst
 lane_signoff_3,fau_lane,sign-off,40.7,0.0,13.3,0,0,1756,9297,lane_signoff_3.rst
+top_place_2,fau_top,global placement,-230.2,-640.4,37.6,-,-,5978,43782,top_place_2.rst
+top_place_3,fau_top,legal placement,-60.9,-694.9,38.4,-,-,5846,41677,top_place_3.rst
+top_place_4,fau_top,legal placement,-136.2,-1256.4,39.3,-,-,5819,41508,top_place_3.rst
+top_cts_1,fau_top,clock tree,5.2,0.0,-621.1,-,-,-,-,top_cts_1.rst
+top_cts_2,fau_top,clock tree,4.8,0.0,-27.2,-,-,-,-,top_cts_1.rst
+top_grt_1,fau_top,global route (pin access failed),-,-,-,-,-,-,-,top_route_1.rst
+top_grt_2,fau_top,global route (congestion failed),-,-,-,4727,-,-,-,top_route_1.rst
+top_route_1,fau_top,detailed route,32.6,0.0,-99.3,10,0,6624,51385,top_route_1.rst
+top_route_2,fau_top,last repair,17.9,0.0,5.4,35,0,6677,52014,top_route_1.rst
+top_route_3,fau_top,last repair,11.9,0.0,10.5,43,0,6880,54849,top_route_1.rst

@@ -6,16 +6,16 @@ clk_half ahead of its adders (``fau_tracker_lane``), against the routed
 partition's views, and placed through global placement with its bands and
 scan chains. Timing was read at SS with ideal clocks.
 
-========================  ==============  ================
-Figure                    first placement this run
-========================  ==============  ================
-cells after synthesis     24,288          24,823
-cells after placement     43,416          43,782
-timing-driven buffers     15,621          15,785
-setup WNS, func, SS       -33 ps          -230.2 ps
-setup TNS, func, SS       n/a             -640.4 ps
-hold WNS (ideal clocks)   n/a             +37.6 ps
-========================  ==============  ================
+========================  ================  ================
+Figure                    first placement   this run
+========================  ================  ================
+cells after synthesis     24,288            24,823
+cells after placement     43,416            43,782
+timing-driven buffers     15,621            15,785
+setup WNS, func, SS       -33 ps            -230.2 ps
+setup TNS, func, SS       n/a               -640.4 ps
+hold WNS (ideal clocks)   n/a               +37.6 ps
+========================  ================  ================
 
 The base to tracker adder paths are gone. The worst register path now runs
 from the tracker's ``switch_shift`` (clk_half) through the window's repeat

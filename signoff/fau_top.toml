@@ -43,6 +43,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where the top's chains pass from one clock tree to the next"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hmastlock", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes bursts as single transfers and SEQ as NONSEQ, uses no protection or lock, and no writable register field lies above bit 23"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,4 @@
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/trunk_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/clock_retune.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_rc.tcl
 

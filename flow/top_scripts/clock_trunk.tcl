@@ -1,6 +1,7 @@
 # clock trunks of the top, built ahead of the tree builder
 # clk_core and clk_half each leave their root gate in the south band on a
-# trunk that runs north at the partitions' mid-length. At mid-height a spine
+# trunk that runs north at the partitions' mid-length, on M7, the only layer
+# that the partitions leave free. At mid-height a spine
 # driver feeds a spine over the stack with a tap in the channel above each
 # partition for its clock pin, and a branch feeds the tree of the top's own
 # registers in the east region. Only the branches are left to the tree
@@ -132,7 +133,6 @@ foreach {clock gate offset} {clk_core u_core_gate -2.0 clk_half u_half_gate 2.0}
   puts [format "clock trunk: %s at x %.2f um, %d loads on its east branch" $clock $x [llength [$east getITerms]]]
 }
 
-source [file join [file dirname [info script]] trunk_layers.tcl]
 
 # clk_qtr and hclk serve the north band alone; each root drives a buffer at
 # the east region's south-west corner, from where its tree rises through the

@@ -1,11 +1,12 @@
-# the last hold misses of the routed top, in both modes at SS and FF
+# the last setup and hold misses of the routed top, in both modes at SS and FF
 # The layout flow repairs functional mode alone, with scan_en free; shift
 # mode times scan_clk through every tree at once and the ports against its
 # mean arrival, which leaves a few hold misses at the partitions' inputs and
 # in the bus registers. They are repaired here with delay cells on the routed
 # database, and only the nets that change are routed again.
 # ECO_DB, ECO_OUT (folder), ECO_SLOW_LIBS, ECO_FAST_LIBS, ECO_FUNC_SDC,
-# ECO_SHIFT_SDC, ECO_HOLD_MARGIN (ps), ECO_FILL_CELLS, PLATFORM_DIR
+# ECO_SHIFT_SDC, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_FILL_CELLS,
+# PLATFORM_DIR
 
 foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
   read_liberty $lib
@@ -47,11 +48,13 @@ proc summary {label} {
 
 summary before
 
-# delay cells where hold misses, in room that the fillers give up
+# setup first, then delay cells where hold misses, in room that the fillers
+# give up
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]

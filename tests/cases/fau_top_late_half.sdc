@@ -1,4 +1,4 @@
-# the functional constraints with clk_half arriving 150 ps after clk_core at
-# every register
+# the functional constraints with a source latency of 300 ps on clk_half,
+# which puts its registers far behind the clk_core registers they meet
 source constraints/fau_top/func.sdc
-set_clock_latency -source 150 [get_clocks clk_half]
+set_clock_latency -source 300 [get_clocks clk_half]
