@@ -287,6 +287,13 @@ domain are CTRL writes with TRANSFER or SNAPSHOT set and reads of STATUS,
 PILOT_STATUS, LANE_INFO and the counters. Unused bits read as 0, and writes to
 them are ignored.
 
+The response to a CTRL write depends on its write data, so it is decided in the
+data phase. ``ahb_hreadyout`` and ``ahb_hresp`` then follow ``ahb_hwdata[1:0]``
+through a few gates in the same cycle, and every other response comes straight
+from a register. The path from ``ahb_hwdata`` to these two outputs is timed
+against the sum of the input and output budgets below, which leaves 220 ps
+inside the block.
+
 Register map
 ------------
 

@@ -52,6 +52,12 @@ module fau_ahb_regs
   localparam logic [2:0] SIZE_WORD = 3'b010;
 
   logic address_phase;
+  logic ready_held;
+  logic error_held;
+  logic control_phase;
+  logic control_needs_core;
+  logic control_error;
+  logic control_wait;
   logic pending;
   logic [11:0] pending_address;
   logic pending_write;
@@ -117,7 +123,10 @@ module fau_ahb_regs
     end
   end
 
-  assign access_needs_core = (select_control && access_write) || (select_snapshot && !access_write);
+  // A CTRL write needs the core domain, and waits, only by the command bits
+  // that it sets, which the data phase brings; the address phase decides the
+  // rest.
+  assign access_needs_core = select_snapshot && !access_write;
   assign access_error = access_illegal || (access_needs_core && core_in_reset);
 
   always_comb begin
@@ -125,17 +134,24 @@ module fau_ahb_regs
     if (select_config && access_write && transfer_busy_next) begin
       access_wait = 1'b1;
     end
-    if (select_control && access_write && (transfer_busy_next || snapshot_busy_next)) begin
-      access_wait = 1'b1;
-    end
     if (select_snapshot && !access_write && snapshot_busy_next) begin
       access_wait = 1'b1;
     end
   end
 
+  // data phase of a CTRL write, decided on its write data: ERROR where a
+  // command bit is set while the core domain is in reset, otherwise wait
+  // states while the handshake of a set bit is busy
+  assign control_phase = write_commit && write_address == ADDRESS_CTRL;
+  assign control_needs_core = ahb_hwdata[0] || ahb_hwdata[1];
+  assign control_error = control_phase && control_needs_core && core_in_reset;
+  assign control_wait = control_phase && !control_error && ((ahb_hwdata[0] && !transfer_idle) || (ahb_hwdata[1] && !snapshot_idle));
+
   // response
-  // An address phase during the synchronized reset gets an ERROR, because the
-  // master can leave reset up to two hclk cycles before this slave does.
+  // An address phase during the synchronized reset is ignored with an OKAY,
+  // because the master can leave reset up to two hclk cycles before this
+  // slave does. A CTRL write's ERROR or wait states start in its data phase,
+  // where the registered response is OKAY, so no address phase meets them.
   always_comb begin
     response_ready = 1'b1;
     response_error = 1'b0;
@@ -145,12 +161,12 @@ module fau_ahb_regs
     read_load = 1'b0;
     if (error_second) begin
       response_error = 1'b1;
+    end else if (control_error) begin
+      response_error = 1'b1;
+    end else if (control_wait) begin
+      write_commit_next = 1'b1;
     end else if (!rst_hclk_n) begin
-      if (address_phase) begin
-        response_ready = 1'b0;
-        response_error = 1'b1;
-        error_second_next = 1'b1;
-      end
+      response_ready = 1'b1;
     end else if (access_valid) begin
       if (access_error) begin
         response_ready = 1'b0;
@@ -168,10 +184,13 @@ module fau_ahb_regs
   end
 
   always_ff @(posedge hclk) begin
-    ahb_hreadyout <= response_ready;
-    ahb_hresp <= response_error;
+    ready_held <= response_ready;
+    error_held <= response_error;
     error_second <= error_second_next;
   end
+
+  assign ahb_hreadyout = ready_held && !control_error && !control_wait;
+  assign ahb_hresp = error_held || control_error;
 
   always_ff @(posedge hclk) begin
     if (!rst_hclk_n) begin
@@ -185,7 +204,9 @@ module fau_ahb_regs
       pending_address <= access_address;
       pending_write <= access_write;
       write_commit <= write_commit_next;
-      write_address <= access_address;
+      if (!control_wait) begin
+        write_address <= access_address;
+      end
     end
   end
 
@@ -193,7 +214,7 @@ module fau_ahb_regs
   assign commit_lock = write_commit && write_address == ADDRESS_LOCK_CFG;
   assign commit_pilot = write_commit && write_address == ADDRESS_PILOT_CFG;
   assign commit_lane = write_commit && write_address == ADDRESS_LANE_ENABLE;
-  assign commit_control = write_commit && write_address == ADDRESS_CTRL;
+  assign commit_control = control_phase && !control_error && !control_wait;
 
   assign lock_count_next = commit_lock ? ahb_hwdata[3:0] : lock_count;
   assign unlock_misses_next = commit_lock ? ahb_hwdata[7:4] : unlock_misses;

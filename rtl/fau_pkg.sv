@@ -10,8 +10,6 @@ package fau_pkg;
   localparam int COUNT_WIDTH = 14;
 
   // marker and token
-  localparam int MARKER_SYMBOLS = 4;
-  localparam int MARKER_WIDTH = MARKER_SYMBOLS * SYMBOL_WIDTH;
   localparam int SYNC_WIDTH = 40;
   localparam int TOKEN_WIDTH = 24;
   localparam int TYPE_WIDTH = 4;
