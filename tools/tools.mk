@@ -30,6 +30,11 @@ define simulate_netlist
 	$(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
 endef
 
+# the RTL in four states from X: $(1) file list, $(2) top, $(3) log
+define simulate_rtl
+	$(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+endef
+
 # equivalence with the RTL: $(1) folder, $(2) top, $(3) sources,
 # $(4) parameters, $(5) clocks, $(6) job template
 define prove_equal
