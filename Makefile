@@ -525,10 +525,35 @@ $(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY): $(LANE)/place.$(LANE_PLACE_K
 	$(call lane_placed_view,fast,$(FAST_LIBS))
 	touch $@
 
+# four-state simulation of the RTL: no control output, partition output or
+# register read is unknown once both resets end
+RESET_CHECK := $(BUILD)/reset_check
+RESET_CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_CHECK_MODELS := macros/fakeregfile_128x64.sv macros/ICGx2_ASAP7_75t_R.sv macros/AO22x2_ASAP7_75t_R.sv
+
+.PHONY: check-reset check-reset-fails
+
+check-reset:
+	mkdir -p $(RESET_CHECK)
+	printf '%s\n' $(abspath $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) tb/fau_reset_check_tb.sv) > $(RESET_CHECK)/files.f
+	$(call simulate_rtl,$(RESET_CHECK)/files.f,fau_reset_check_tb,$(RESET_CHECK)/reset.log)
+	grep '^reset check:' $(RESET_CHECK)/reset.log
+	grep -q '^reset check: PASS' $(RESET_CHECK)/reset.log
+
+# the same with LANE_ENABLE left without its reset value
+check-reset-fails:
+	mkdir -p $(RESET_CHECK)/cut
+	sed '/lane_enable <= 8.hFF;/d' rtl/fau_ahb_regs.sv > $(RESET_CHECK)/cut/fau_ahb_regs.sv
+	! cmp -s rtl/fau_ahb_regs.sv $(RESET_CHECK)/cut/fau_ahb_regs.sv
+	printf '%s\n' $(abspath $(filter-out rtl/fau_ahb_regs.sv,$(RESET_CHECK_RTL)) $(RESET_CHECK)/cut/fau_ahb_regs.sv \
+	  $(RESET_CHECK_MODELS) tb/fau_reset_check_tb.sv) > $(RESET_CHECK)/cut/files.f
+	! $(call simulate_rtl,$(RESET_CHECK)/cut/files.f,fau_reset_check_tb,$(RESET_CHECK)/cut/reset.log)
+	grep -q '^reset check: FAIL' $(RESET_CHECK)/cut/reset.log
+
 ci: ci-function ci-lane ci-top
 
 # mutants join once every run of the bench passes on the RTL
-ci-function:
+ci-function: check-reset check-reset-fails
 	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_function
 	signoff run signoff/fau_top.toml --only lock,design,bench --out $(CI)/top_function
 
