@@ -60,9 +60,6 @@
   "bench": {
     "top": "fau_tb",
     "files": [
-      "macros/fakeregfile_128x64.sv",
-      "macros/ICGx2_ASAP7_75t_R.sv",
-      "macros/AO22x2_ASAP7_75t_R.sv",
       "model/fau_model_pkg.sv",
       "tb/fau_tb_ahb.sv",
       "tb/fau_tb.sv"
@@ -71,21 +68,22 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=order",
-      "+test=latency",
-      "+test=stall",
-      "+test=offsets",
-      "+test=skew",
-      "+test=tokens",
-      "+test=latest",
-      "+test=pilots",
-      "+test=resets +verilator+rand+reset+2",
-      "+test=registers",
-      "+test=lanes"
-    ]
+      "+test=workload +seed=1",
+      "+test=order +seed=2",
+      "+test=latency +seed=3",
+      "+test=stall +seed=4",
+      "+test=offsets +seed=5",
+      "+test=skew +seed=6",
+      "+test=tokens +seed=7",
+      "+test=latest +seed=8",
+      "+test=pilots +seed=9",
+      "+test=resets +seed=10 +verilator+rand+reset+2",
+      "+test=registers +seed=11",
+      "+test=lanes +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fau_model_pkg.sv",

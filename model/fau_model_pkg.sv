@@ -22,6 +22,7 @@ package fau_model_pkg;
 
   // alignment limits and latency
   localparam int MAX_SKEW = 125;
+  localparam int WINDOW_WORDS = 128;
   localparam int LATENCY_LATEST_COPY = 10;
   localparam int LATENCY_AHEAD = 11;
   localparam int OUTPUT_AFTER_NEXT_WORD = 8;
@@ -119,7 +120,7 @@ package fau_model_pkg;
     return {token, SYNC_WORD};
   endfunction
 
-  // Data symbols carry lane, block (mod 8) and position, so every word names its source. Bit 15 is
+  // data symbols carry lane, block (mod 8) and position, so every word names its source. Bit 15 is
   // clear and 16'h28D3 is escaped, so data never holds the first two symbols of the sync word.
   function automatic logic [15:0] data_symbol(input int lane, input int block, input int position, input logic [14:0] key);
     logic [14:0] payload;
@@ -160,7 +161,7 @@ package fau_model_pkg;
 
   // expected latency of a lane's block-first word with continuous valid
   function automatic int expected_latency(input int skew_words, input bit ahead);
-    return LATENCY_LATEST_COPY + skew_words + (ahead ? 1 : 0);
+    return (ahead ? LATENCY_AHEAD : LATENCY_LATEST_COPY) + skew_words;
   endfunction
 
   class fau_random;
@@ -277,8 +278,8 @@ package fau_model_pkg;
       return longint'(lane) * 64'h1_0000_0000 + longint'(block);
     endfunction
 
-    // placement of a lane: its skew in words behind the latest lane, the marker offset, and where
-    // block origin_block starts on the latest lane (word base of its stream)
+    // placement of a lane: its skew in words ahead of the latest lane, the marker offset, and the
+    // word of the latest lane's stream that holds the marker of origin_block
     function void place_lane(input int lane, input int origin_block, input int base, input int skew, input int offset);
       shift[lane] = longint'(BLOCK_SYMBOLS) * origin_block - 8 * longint'(base - skew) - offset;
     endfunction
@@ -474,13 +475,18 @@ package fau_model_pkg;
       return word;
     endfunction
 
-    // expected aligned output word: word index of block block of a lane
+    // shifted word of a lane's block
     function logic [127:0] block_word(input int lane, input int block, input int index);
       return span_word(lane, longint'(block) * BLOCK_SYMBOLS + 8 * index);
     endfunction
 
-    // Names the lane and block-space point of a word seen at the output, or returns 0. The block is
-    // taken within eight blocks up to newest_block of that lane.
+    // expected aligned output: the word of a logical lane, taken from the lane that carries it in that frame
+    function logic [127:0] logical_word(input int logical, input int block, input int index);
+      return block_word(carrier(logical, block), block, index);
+    endfunction
+
+    // names the lane and block-space point of a word seen at the output, or returns 0; the block is
+    // taken within eight blocks up to newest_block of that lane
     function bit identify(input logic [127:0] word, input int newest_block[LANES], output int lane, output longint point);
       int candidate_lane;
       int block_low;

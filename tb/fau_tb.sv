@@ -135,6 +135,8 @@ module fau_tb;
   int newest_block[LANES];
   int skew_of[LANES];
   int offset_of[LANES];
+  int fixed_base;
+  int traffic_parity;
 
   // schedule as the specification builds it from the eight valids
   logic [7:0] captured_valid[HISTORY];
@@ -151,11 +153,12 @@ module fau_tb;
   bit synced;
   int out_block;
   int out_index;
-  bit frame_start_seen;
+  bit order_seen;
   int map_lane[LANES];
   bit map_pending[LANES];
   longint last_point[LANES];
   bit healthy[LANES];
+  bit in_config[LANES];
   int blocked_from[LANES];
   int blocked_to[LANES];
   bit expect_visible[LANES];
@@ -207,6 +210,8 @@ module fau_tb;
     lane_fault = '0;
     traffic_on = 0;
     gap_percent = 0;
+    fixed_base = -1;
+    traffic_parity = -1;
     pattern_previous = 0;
     release_edge = -1;
     lags_known = 0;
@@ -216,7 +221,7 @@ module fau_tb;
     synced = 0;
     out_block = 0;
     out_index = 0;
-    frame_start_seen = 0;
+    order_seen = 0;
     expect_steady = 0;
     measuring = 0;
     aligned_cycles = 0;
@@ -465,6 +470,16 @@ module fau_tb;
     return 2 + schedule_count[history_slot(newest)] - schedule_count[history_slot(adjusted)];
   endfunction
 
+  // first scheduled edge after an arrival, up to a limit, or -1
+  function automatic int next_scheduled(input int arrival, input int limit);
+    for (int edge_step = arrival + 1; edge_step <= limit; edge_step++) begin
+      if (scheduled_at(edge_step)) begin
+        return edge_step;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void check_latency(input int edge_index, input int lane_of[LANES], input longint point_of[LANES]);
     int block;
     int newest;
@@ -472,6 +487,7 @@ module fau_tb;
     int following;
     int latency;
     int expected;
+    int skew;
     block = -1;
     for (int k = 0; k < LANES; k++) begin
       if (lane_of[k] >= 0 && point_of[k] % BLOCK_SYMBOLS == 0 && int'(point_of[k] / BLOCK_SYMBOLS) > block) begin
@@ -494,14 +510,25 @@ module fau_tb;
         end
       end
     end
-    following = -1;
-    for (int edge_step = newest + 1; edge_step <= edge_index - OUTPUT_AFTER_NEXT_WORD; edge_step++) begin
-      if (scheduled_at(edge_step)) begin
-        following = edge_step;
-        break;
-      end
-    end
+    following = next_scheduled(newest, edge_index - OUTPUT_AFTER_NEXT_WORD);
     if (following < 0 || edge_index != following + OUTPUT_AFTER_NEXT_WORD) begin
+      // A lane that is not shown may be the latest aligned lane, and the shown lanes then carry
+      // their skews to it: a lane absent since the last frame start, or one locked but not yet in
+      // the order.
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit shown;
+        shown = 0;
+        for (int k = 0; k < LANES; k++) begin
+          if (lane_of[k] == lane) begin
+            shown = 1;
+          end
+        end
+        adjusted = adjusted_arrival(lane, block);
+        if (!shown && (in_config[lane] || (!is_blocked(lane) && !fault_level[lane])) && adjusted > newest
+            && next_scheduled(adjusted, edge_index - OUTPUT_AFTER_NEXT_WORD) + OUTPUT_AFTER_NEXT_WORD == edge_index) begin
+          return;
+        end
+      end
       fail($sformatf("block %0d first word left at edge %0d, the latest shown lane's marker arrived for edge %0d (schedule puts it at %0d)",
                      block, edge_index, newest, following < 0 ? -1 : following + OUTPUT_AFTER_NEXT_WORD));
       return;
@@ -510,12 +537,21 @@ module fau_tb;
       return;
     end
     for (int k = 0; k < LANES; k++) begin
+      if (lane_of[k] >= 0 && point_of[k] == longint'(block) * BLOCK_SYMBOLS) begin
+        adjusted = adjusted_arrival(lane_of[k], block);
+        skew = schedule_count[history_slot(newest)] - schedule_count[history_slot(adjusted)];
+        if (skew == newest - adjusted) begin
+          latency = edge_index - arrival_edge[lane_of[k]][block % ARRIVALS] + 1;
+          expected = expected_latency(skew, learned_lag[lane_of[k]] != latest_copy);
+          if (latency != expected) begin
+            fail($sformatf("lane %0d block %0d at skew %0d: latency %0d, expected %0d", lane_of[k], block, skew, latency, expected));
+          end
+        end
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
       if (lane_of[k] >= 0 && point_of[k] == longint'(block) * BLOCK_SYMBOLS && adjusted_arrival(lane_of[k], block) == newest) begin
         latency = edge_index - arrival_edge[lane_of[k]][block % ARRIVALS] + 1;
-        expected = (learned_lag[lane_of[k]] == latest_copy) ? LATENCY_LATEST_COPY : LATENCY_AHEAD;
-        if (latency != expected) begin
-          fail($sformatf("latest lane %0d of block %0d: latency %0d, expected %0d", lane_of[k], block, latency, expected));
-        end
         if (latency > latency_figure) begin
           latency_figure = latency;
         end
@@ -527,16 +563,65 @@ module fau_tb;
     end
   endfunction
 
+  // a run of repeated slots is as long as the move of the latest lane, the distance between two lanes
+  function automatic bit lane_distance(input int words);
+    int block;
+    int first;
+    int second;
+    // the block before the newest that every lane has sent, whose schedule counts are all known
+    block = newest_block[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (newest_block[lane] < block) begin
+        block = newest_block[lane];
+      end
+    end
+    block = block - 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = adjusted_arrival(lane, block);
+      for (int other = 0; other < LANES; other++) begin
+        second = adjusted_arrival(other, block);
+        if (first >= 0 && second > first && schedule_count[history_slot(second)] - schedule_count[history_slot(first)] == words) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // the order loads as a whole at a frame start, so the first words after reset are word 0 of one
+  // block that starts a frame, each on the logical lane its token names
+  function automatic bit first_order_words();
+    int lane;
+    longint point;
+    int block;
+    int shown_block;
+    shown_block = -1;
+    for (int k = 0; k < LANES; k++) begin
+      if (fec_data[128*k +: 128] !== '0) begin
+        if (!stream.identify(fec_data[128*k +: 128], newest_block, lane, point) || point % BLOCK_SYMBOLS != 0) begin
+          return 0;
+        end
+        block = int'(point / BLOCK_SYMBOLS);
+        if ((shown_block >= 0 && block != shown_block) || !stream.frame_start(block) || stream.logical_lane(lane, block) != k) begin
+          return 0;
+        end
+        shown_block = block;
+      end
+    end
+    return shown_block >= 0;
+  endfunction
+
   function automatic void clear_output_state();
     synced = 0;
     missing_run = 0;
     slots_since_reset = 0;
     previous_aligned = 0;
-    frame_start_seen = 0;
+    order_seen = 0;
     for (int k = 0; k < LANES; k++) begin
       map_lane[k] = -1;
       map_pending[k] = 0;
       last_point[k] = -1;
+      in_config[k] = 0;
     end
   endfunction
 
@@ -573,17 +658,25 @@ module fau_tb;
       return;
     end
 
+    // after the first valid, scheduled slots go without fec_valid only as repeats after the latest
+    // lane moved later, in runs as long as the move
     expected_slot = scheduled_at(edge_index - OUTPUT_AFTER_NEXT_WORD);
     if (expected_slot && fec_valid !== 1'b1) begin
       missing_slots++;
-      missing_run++;
-      if (!frame_start_seen && slots_since_reset > 0) begin
-        fail("fec_valid low in a scheduled slot before any lane order was loaded");
+      if (slots_since_reset > 0) begin
+        missing_run++;
+        // a frame start that falls on a repeated word loads its order unseen
+        for (int k = 0; k < LANES; k++) begin
+          map_pending[k] = 1;
+        end
       end
-      if (missing_run == MAX_SKEW + 1) begin
-        fail($sformatf("fec_valid low in more than %0d scheduled slots in a row", MAX_SKEW));
+      if (missing_run == WINDOW_WORDS) begin
+        fail($sformatf("fec_valid low in %0d scheduled slots in a row, a whole window", WINDOW_WORDS));
       end
     end else if (expected_slot) begin
+      if (missing_run > 0 && !lane_distance(missing_run)) begin
+        fail($sformatf("fec_valid low in %0d scheduled slots in a row, which is the distance of no two lanes", missing_run));
+      end
       missing_run = 0;
     end
     if (expected_slot) begin
@@ -593,13 +686,19 @@ module fau_tb;
       fail("fec_valid high in a slot for which no word was scheduled");
     end
     if (fec_frame_start === 1'b1) begin
-      frame_start_seen = 1;
       for (int k = 0; k < LANES; k++) begin
         map_pending[k] = 1;
       end
     end
-    if (!frame_start_seen && high_edges >= 12 && fec_data !== '0) begin
-      fail($sformatf("fec_data not zero before any lane order was loaded (fec_valid %b, lane 0 %h)", fec_valid, fec_data[127:0]));
+    if (!order_seen && high_edges >= 12 && fec_data !== '0) begin
+      if (missing_run > 0 && fec_valid !== 1'b1) begin
+        // the order loaded at a frame start among repeated words, which carry no meaning
+        order_seen = 1;
+      end else if (fec_frame_start === 1'b1 && first_order_words()) begin
+        order_seen = 1;
+      end else begin
+        fail($sformatf("fec_data not zero before any lane order was loaded (fec_valid %b, lane 0 %h)", fec_valid, fec_data[127:0]));
+      end
     end
 
     // aligned flag
@@ -642,7 +741,7 @@ module fau_tb;
     if (fec_aligned === 1'b1 && synced) begin
       for (int k = 0; k < LANES; k++) begin
         lane = stream.carrier(k, out_block);
-        expected = stream.block_word(lane, out_block, out_index);
+        expected = stream.logical_word(k, out_block, out_index);
         word = fec_data[128*k +: 128];
         lane_of[k] = lane;
         point_of[k] = longint'(out_block) * BLOCK_SYMBOLS + 8 * out_index;
@@ -756,14 +855,16 @@ module fau_tb;
       if (point % 8 == 0 && point % BLOCK_SYMBOLS == 0 && !block_aligned_state.exists(block)) begin
         block_aligned_state[block] = fec_aligned === 1'b1;
       end
-      if (healthy[lane]) begin
+      // before any order is loaded nothing may show, which the zero check above reports
+      if (healthy[lane] && order_seen) begin
         if (point % 8 != 0) begin
           fail($sformatf("lane %0d shows a word off its block grid (symbol %0d)", lane, point % BLOCK_SYMBOLS));
         end else if (!exempt_frame.exists(stream.frame_origin(block)) && stream.logical_lane(lane, block) != k) begin
           fail($sformatf("lane %0d block %0d on logical lane %0d, its token names %0d", lane, block, k, stream.logical_lane(lane, block)));
         end
         if (last_point[lane] >= 0 && point != last_point[lane] + 8) begin
-          if (point > last_point[lane] && point % BLOCK_SYMBOLS == 0 && stream.frame_start(block) && fec_frame_start === 1'b1) begin
+          // the latest lane moved earlier, and every lane skips to its next block start
+          if (point > last_point[lane] && point % BLOCK_SYMBOLS == 0 && fec_block_start === 1'b1) begin
             skipped_words[lane] += int'((point - last_point[lane] - 8) / 8);
           end else begin
             fail($sformatf("lane %0d word repeated or out of order: block %0d symbol %0d after block %0d symbol %0d",
@@ -782,6 +883,13 @@ module fau_tb;
 
     if (fec_block_start === 1'b1) begin
       check_latency(edge_index, lane_of, point_of);
+    end
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      if (used[lane_index]) begin
+        in_config[lane_index] = 1;
+      end else if (fec_frame_start === 1'b1) begin
+        in_config[lane_index] = 0;
+      end
     end
   endfunction
 
@@ -999,6 +1107,15 @@ module fau_tb;
     $display("%s", line);
   endtask
 
+  // The draws go in statements of their own, because simulators may take arguments in any order.
+  task automatic place_new_lanes();
+    int base;
+    int origin_block;
+    base = fixed_base >= 0 ? fixed_base : random.range(0, 63);
+    origin_block = 256 + random.range(0, 255);
+    place_lanes(origin_block, base);
+  endtask
+
   task automatic random_lanes(input int latest_lane, input int skew_low, input int skew_high);
     for (int lane = 0; lane < LANES; lane++) begin
       skew_of[lane] = lane == latest_lane ? 0 : random.range(skew_low, skew_high);
@@ -1039,10 +1156,13 @@ module fau_tb;
       blocked_to[lane] = -1;
       expect_visible[lane] = 0;
     end
-    place_lanes(256 + random.range(0, 255), random.range(0, 63));
+    place_new_lanes();
     repeat (release_delay) @(negedge clk_core);
     rst_n = 1'b1;
     repeat (QUIET_CYCLES + quiet_extra) @(negedge clk_core);
+    if (traffic_parity >= 0 && (cycle - release_edge) % 2 != traffic_parity) begin
+      @(negedge clk_core);
+    end
     traffic_on = 1;
   endtask
 
@@ -1057,7 +1177,7 @@ module fau_tb;
         hresetn = 1'b1;
       end
     join
-    place_lanes(256 + random.range(0, 255), random.range(0, 63));
+    place_new_lanes();
     repeat (QUIET_CYCLES) @(negedge clk_core);
     traffic_on = 1;
   endtask

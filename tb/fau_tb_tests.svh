@@ -3,6 +3,9 @@
     stream.marker_fault[fau_stream::fault_key(lane, block)] = kind;
     if (kind != MARKER_NO_SYNC) begin
       expected_desc_drop[lane]++;
+    end else if (stream.pilot_position[lane] < MARKER_SYMBOLS) begin
+      // without its sync word the marker no longer replaces the pilot there
+      expected_pilot_error[lane]++;
     end
   endfunction
 
@@ -61,6 +64,19 @@
     u_ahb.access(write, address, value, 3'b010, read_data, error, waits);
   endtask
 
+  // two accesses back to back, the second's address phase in the first's data phase
+  task automatic bus_pair(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_value,
+                          input bit second_write, input logic [11:0] second_address, input logic [31:0] second_value, input string what);
+    @(negedge hclk);
+    u_ahb.clear_queue();
+    u_ahb.queue_access(first_write, first_address, first_value);
+    u_ahb.queue_access(second_write, second_address, second_value);
+    u_ahb.run_queue(0);
+    if (u_ahb.result_error[0]) begin
+      fail($sformatf("%s: the first access, at 0x%03h, got ERROR", what, first_address));
+    end
+  endtask
+
   // sustained full rate with every lane, random skews and lags, a new lane order at every frame
   task automatic test_workload();
     stream.frame_length = 4;
@@ -83,12 +99,19 @@
     expect_all_visible(0);
   endtask
 
-  // a new order at every block, the latest lane's marker at offset 7 and 0, both clk_half phases
+  // A new order at every block, the latest lane's marker at offset 7 and 0, in both clk_half phases.
+  // The markers keep their place after the traffic start, so starting the traffic one cycle later
+  // against the reset release moves them to the other clk_half phase.
   task automatic test_order();
     int latest_lane;
     int partner;
     int blocks_before;
+    int first_parity;
+    int parity;
+    bit phase_seen[2][2];
     stream.frame_length = 1;
+    fixed_base = random.range(0, 63);
+    phase_seen = '{'{0, 0}, '{0, 0}};
     for (int segment = 0; segment < 4; segment++) begin
       latest_lane = (segment * 3 + 1) % LANES;
       partner = (latest_lane + 4) % LANES;
@@ -106,10 +129,15 @@
       lag[partner] = 0;
       if (segment == 0) begin
         start_run();
+        first_parity = (cycle - release_edge) % 2;
       end else begin
-        restart_traffic(RESET_EDGES, 0, segment % 2);
+        traffic_parity = (first_parity + segment) % 2;
+        restart_traffic(RESET_EDGES, 0, 0);
+        traffic_parity = -1;
       end
       wait_aligned(3000, $sformatf("order segment %0d", segment));
+      parity = (arrival_edge[latest_lane][newest_block[latest_lane] % ARRIVALS] - release_edge) % 2;
+      phase_seen[segment / 2][parity] = 1;
       blocks_before = strict_blocks;
       expect_steady = 1;
       expect_all_visible(1);
@@ -120,6 +148,11 @@
         fail($sformatf("order segment %0d: only %0d blocks checked while aligned", segment, strict_blocks - blocks_before));
       end
       check_statistics($sformatf("order segment %0d", segment));
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      if (!phase_seen[pair][0] || !phase_seen[pair][1]) begin
+        fail($sformatf("order: the latest lane's markers at offset %0d met only one clk_half phase", pair == 0 ? 7 : 0));
+      end
     end
   endtask
 
@@ -298,6 +331,7 @@
     stream.frame_length = 2;
     random_lanes(0, 1, MAX_SKEW);
     random_lags();
+    gap_percent = 10;
     start_run();
     wait_aligned(3000, "tokens acquisition");
     check_statistics("tokens acquisition");
@@ -422,6 +456,7 @@
       offset_of[lane] = offsets[lane];
     end
     random_lags();
+    gap_percent = 5;
     start_run();
     wait_aligned(3000, "pilots acquisition");
     expect_steady = 1;
@@ -477,8 +512,8 @@
     expect_steady = 0;
   endtask
 
-  // After hresetn the slave takes its first address phase at the third rising hclk edge; the two
-  // before it are ignored with OKAY. Called at the falling edge that releases hresetn.
+  // after hresetn the slave takes its first address phase at the third rising hclk edge, and the two
+  // before it are ignored with OKAY; called at the falling edge that releases hresetn
   task automatic bus_first_accesses(input bit write, input logic [11:0] address, input logic [31:0] value, input string what);
     logic [31:0] data;
     bit error;
@@ -487,7 +522,6 @@
     if (error || waits != 0) begin
       fail($sformatf("%s: address phase at the first edge after hresetn: error %0d, %0d wait states", what, error, waits));
     end
-    @(negedge hclk);
     u_ahb.access(write, address, value, 3'b010, data, error, waits);
     if (error) begin
       fail($sformatf("%s: access at the third edge after hresetn got ERROR", what));
@@ -521,7 +555,7 @@
         bus_first_accesses(1'b0, ADDR_ID, ID_VALUE, "power-up");
       end
     join
-    place_lanes(256 + random.range(0, 255), random.range(0, 63));
+    place_new_lanes();
     repeat (QUIET_CYCLES) @(negedge clk_core);
     traffic_on = 1;
     wait_aligned(3000, "resets power-up");
@@ -776,11 +810,9 @@
     bus_expect(ADDR_LANE_ENABLE, LANE_ENABLE_MASK, LANE_ENABLE_DEFAULT, "LANE_ENABLE after refused writes");
 
     // a configuration write during a transfer waits, and the transfer keeps the earlier set
-    @(negedge hclk);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_TRANSFER, 3'b010, data, error, waits);
-    u_ahb.access(1'b1, ADDR_LANE_ENABLE, 32'h0000_00FE, 3'b010, data, error, waits);
-    if (error || waits == 0) begin
-      fail($sformatf("configuration write during a transfer: error %0d, %0d wait states", error, waits));
+    bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_LANE_ENABLE, 32'h0000_00FE, "transfer");
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+      fail($sformatf("configuration write during a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     wait_ctrl_idle("transfer with a write behind it");
     bus_expect(ADDR_LANE_ENABLE, LANE_ENABLE_MASK, 32'hFE, "write behind a transfer");
@@ -790,31 +822,33 @@
     bus_write(ADDR_LANE_ENABLE, LANE_ENABLE_DEFAULT);
 
     // transfer behind transfer, snapshot behind snapshot, status read behind snapshot
-    @(negedge hclk);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_TRANSFER, 3'b010, data, error, waits);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_TRANSFER, 3'b010, data, error, waits);
-    if (error || waits == 0) begin
-      fail($sformatf("transfer behind a transfer: error %0d, %0d wait states", error, waits));
+    bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_CTRL, CTRL_TRANSFER, "transfer behind a transfer");
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+      fail($sformatf("transfer behind a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     wait_ctrl_idle("transfer behind a transfer");
     @(negedge hclk);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_SNAPSHOT, 3'b010, data, error, waits);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_SNAPSHOT, 3'b010, data, error, waits);
-    if (error || waits == 0) begin
-      fail($sformatf("snapshot behind a snapshot: error %0d, %0d wait states", error, waits));
+    u_ahb.clear_queue();
+    u_ahb.queue_access(1'b1, ADDR_CTRL, CTRL_SNAPSHOT);
+    u_ahb.queue_access(1'b1, ADDR_CTRL, CTRL_SNAPSHOT);
+    u_ahb.queue_access(1'b0, ADDR_STATUS, 32'h0);
+    u_ahb.run_queue(0);
+    if (u_ahb.result_error[0]) begin
+      fail("snapshot behind a snapshot: the first SNAPSHOT got ERROR");
     end
-    u_ahb.access(1'b0, ADDR_STATUS, 32'h0, 3'b010, data, error, waits);
-    if (error || waits == 0 || data[25:0] !== 26'h3FF_FFFF) begin
-      fail($sformatf("STATUS behind a snapshot: error %0d, %0d wait states, %h", error, waits, data));
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+      fail($sformatf("snapshot behind a snapshot: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
+    end
+    data = u_ahb.result_data[2];
+    if (u_ahb.result_error[2] || u_ahb.result_waits[2] == 0 || data[25:0] !== 26'h3FF_FFFF) begin
+      fail($sformatf("STATUS behind a snapshot: error %0d, %0d wait states, %h", u_ahb.result_error[2], u_ahb.result_waits[2], data));
     end
     wait_ctrl_idle("snapshots");
 
     // the two handshakes are independent, and both commands may be written together
-    @(negedge hclk);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_TRANSFER, 3'b010, data, error, waits);
-    u_ahb.access(1'b1, ADDR_CTRL, CTRL_SNAPSHOT, 3'b010, data, error, waits);
-    if (error || waits != 0) begin
-      fail($sformatf("snapshot during a transfer: error %0d, %0d wait states", error, waits));
+    bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_CTRL, CTRL_SNAPSHOT, "snapshot during a transfer");
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] != 0) begin
+      fail($sformatf("snapshot during a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     wait_ctrl_idle("snapshot during a transfer");
     bus_write(ADDR_CTRL, CTRL_TRANSFER | CTRL_SNAPSHOT);
@@ -854,12 +888,20 @@
     end
     bus_expect(ADDR_LANE_ENABLE, LANE_ENABLE_MASK, LANE_ENABLE_DEFAULT, "after idle, busy and unselected writes");
 
-    // an incrementing burst, beat by beat
+    // an incrementing burst, its beats back to back
     @(negedge hclk);
-    u_ahb.transfer(1'b0, ADDR_ID, 32'h0, 3'b010, 2'b10, 3'b011, 1'b1, 0, values[0], error, waits);
-    u_ahb.transfer(1'b0, ADDR_LOCK_CFG, 32'h0, 3'b010, 2'b11, 3'b011, 1'b1, 0, values[1], error, waits);
-    u_ahb.transfer(1'b0, ADDR_PILOT_CFG, 32'h0, 3'b010, 2'b11, 3'b011, 1'b1, 0, values[2], error, waits);
-    u_ahb.transfer(1'b0, ADDR_LANE_ENABLE, 32'h0, 3'b010, 2'b11, 3'b011, 1'b1, 0, values[3], error, waits);
+    u_ahb.clear_queue();
+    u_ahb.queue_transfer(1'b0, ADDR_ID, 32'h0, 3'b010, 2'b10, 3'b011, 1'b1);
+    u_ahb.queue_transfer(1'b0, ADDR_LOCK_CFG, 32'h0, 3'b010, 2'b11, 3'b011, 1'b1);
+    u_ahb.queue_transfer(1'b0, ADDR_PILOT_CFG, 32'h0, 3'b010, 2'b11, 3'b011, 1'b1);
+    u_ahb.queue_transfer(1'b0, ADDR_LANE_ENABLE, 32'h0, 3'b010, 2'b11, 3'b011, 1'b1);
+    u_ahb.run_queue(0);
+    for (int beat = 0; beat < 4; beat++) begin
+      values[beat] = u_ahb.result_data[beat];
+      if (u_ahb.result_error[beat] || u_ahb.result_waits[beat] != 0) begin
+        fail($sformatf("burst beat %0d: error %0d, %0d wait states", beat, u_ahb.result_error[beat], u_ahb.result_waits[beat]));
+      end
+    end
     if (values[0] !== ID_VALUE || (values[1] & LOCK_CFG_MASK) !== LOCK_CFG_DEFAULT || (values[2] & PILOT_CFG_MASK) !== PILOT_CFG_DEFAULT
         || (values[3] & LANE_ENABLE_MASK) !== LANE_ENABLE_DEFAULT) begin
       fail($sformatf("burst read gave %h %h %h %h", values[0], values[1], values[2], values[3]));
@@ -890,6 +932,7 @@
     stream.frame_random = 1;
     random_lanes(0, 1, MAX_SKEW);
     random_lags();
+    gap_percent = 10;
     start_run();
     wait_aligned(3000, "lanes acquisition");
     check_statistics("lanes acquisition");
@@ -911,6 +954,8 @@
     wait_core(100);
     set_fault(5, 0);
     wait_aligned(3000, "lanes 2 and 5 readmitted");
+    // pilot lock needs 80 words after the flush, which alignment can beat
+    wait_core(2 * BLOCK_WORDS);
     check_statistics("lane faults");
     check_steady_status("lane faults");
 
