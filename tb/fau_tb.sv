@@ -137,6 +137,8 @@ module fau_tb;
   int offset_of[LANES];
   int fixed_base;
   int traffic_parity;
+  bit pilot_diagonal;
+  bit phase_known[LANES];
 
   // schedule as the specification builds it from the eight valids
   logic [7:0] captured_valid[HISTORY];
@@ -212,6 +214,7 @@ module fau_tb;
     gap_percent = 0;
     fixed_base = -1;
     traffic_parity = -1;
+    pilot_diagonal = 0;
     pattern_previous = 0;
     release_edge = -1;
     lags_known = 0;
@@ -259,6 +262,7 @@ module fau_tb;
       blocked_to[lane] = -1;
       expect_visible[lane] = 0;
       skipped_words[lane] = 0;
+      phase_known[lane] = 0;
       vanish_from[lane] = -1;
       vanish_to[lane] = -1;
       expected_lock_loss[lane] = 0;
@@ -435,7 +439,7 @@ module fau_tb;
     logic [1027:0] earlier;
     earlier = {fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned};
     #(period_ns * 0.3);
-    if (first_release_seen && rst_n === 1'b1 && {fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned} !== earlier) begin
+    if (first_release_seen && rst_n === 1'b1 && scan_mode === 1'b0 && {fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned} !== earlier) begin
       fail("an fec output changed between clock edges");
     end
   end
@@ -640,7 +644,7 @@ module fau_tb;
     bit good;
 
     edge_index = cycle;
-    if (!first_release_seen) begin
+    if (!first_release_seen || scan_mode !== 1'b0) begin
       return;
     end
     if (rst_n !== 1'b1 || low_edges > 0 || high_edges == 0) begin
@@ -884,11 +888,15 @@ module fau_tb;
     if (fec_block_start === 1'b1) begin
       check_latency(edge_index, lane_of, point_of);
     end
+    // a lane that leaves the output comes back at a frame start, so its words start afresh
     for (int lane_index = 0; lane_index < LANES; lane_index++) begin
       if (used[lane_index]) begin
         in_config[lane_index] = 1;
-      end else if (fec_frame_start === 1'b1) begin
-        in_config[lane_index] = 0;
+      end else begin
+        last_point[lane_index] = -1;
+        if (fec_frame_start === 1'b1) begin
+          in_config[lane_index] = 0;
+        end
       end
     end
   endfunction
@@ -919,6 +927,9 @@ module fau_tb;
   task automatic pulse_core_reset(input int edges);
     @(negedge clk_core);
     rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      phase_known[lane] = 0;
+    end
     repeat (edges) @(negedge clk_core);
     rst_n = 1'b1;
   endtask
@@ -936,6 +947,7 @@ module fau_tb;
 
   // a lane that must stay absent (its words never at the output) from a grace period on
   function automatic void block_lane(input int lane, input int grace);
+    phase_known[lane] = 0;
     blocked_from[lane] = cycle + grace;
     blocked_to[lane] = -1;
     healthy[lane] = 0;
@@ -1048,6 +1060,10 @@ module fau_tb;
   // snapshot, then every counter against the events the test caused since the last snapshot
   task automatic check_statistics(input string what);
     bus_snapshot(what);
+    check_counters(what);
+  endtask
+
+  task automatic check_counters(input string what);
     for (int lane = 0; lane < LANES; lane++) begin
       bus_expect(ADDR_LOCK_LOSS + COUNTER_STRIDE * lane, 32'hFFFF_FFFF, expected_lock_loss[lane], $sformatf("%s LOCK_LOSS_%0d", what, lane));
       bus_expect(ADDR_DESC_DROP + COUNTER_STRIDE * lane, 32'hFFFF_FFFF, expected_desc_drop[lane], $sformatf("%s DESC_DROP_%0d", what, lane));
@@ -1092,6 +1108,8 @@ module fau_tb;
       if (stream.pilots_on[lane] && data[18:16] !== 3'((stream.offset_of(lane) + stream.pilot_position[lane]) % 8)) begin
         fail($sformatf("%s LANE_INFO_%0d pilot phase %0d, its pilots lie at symbol %0d of a word", what, lane, data[21:16],
                        (stream.offset_of(lane) + stream.pilot_position[lane]) % 8));
+      end else if (stream.pilots_on[lane] && phase_known[lane] && data[21:16] !== 6'(stream.pilot_phase(lane))) begin
+        fail($sformatf("%s LANE_INFO_%0d pilot phase %0d, expected %0d", what, lane, data[21:16], stream.pilot_phase(lane)));
       end
     end
   endtask
@@ -1108,12 +1126,20 @@ module fau_tb;
   endtask
 
   // The draws go in statements of their own, because simulators may take arguments in any order.
+  // Lanes flushed before the traffic count their pilot phase from its first word. On the diagonal
+  // every row and every symbol of the correlator holds one lane's pilots.
   task automatic place_new_lanes();
     int base;
     int origin_block;
     base = fixed_base >= 0 ? fixed_base : random.range(0, 63);
     origin_block = 256 + random.range(0, 255);
     place_lanes(origin_block, base);
+    for (int lane = 0; lane < LANES; lane++) begin
+      phase_known[lane] = 1;
+      if (pilot_diagonal) begin
+        stream.place_pilot(lane, 8 * lane + (5 * lane) % 8);
+      end
+    end
   endtask
 
   task automatic random_lanes(input int latest_lane, input int skew_low, input int skew_high);

@@ -83,6 +83,7 @@
     stream.frame_random = 1;
     random_lanes(random.range(0, 7), 0, MAX_SKEW);
     random_lags();
+    pilot_diagonal = 1;
     start_run();
     wait_aligned(3000, "workload acquisition");
     latency_state = STATE_ALIGNED;
@@ -228,6 +229,7 @@
     stall_start[5] = cycle + 1;
     stall_end[5] = cycle + 11;
     healthy[5] = 0;
+    phase_known[5] = 0;
     blocked_from[5] = cycle + ABSENT_GRACE;
     blocked_to[5] = cycle + 10 + 16;
     lane_event(5, cycle + 1);
@@ -479,11 +481,19 @@
     check_statistics("corrupted pilots");
     check_steady_status("corrupted pilots");
 
-    // threshold above any score
+    // thresholds above any score and at the steady score of 128
     bus_write(ADDR_PILOT_CFG, 32'h00C8_5A5A);
     bus_transfer("pilot threshold 200");
     bus_snapshot("pilot threshold 200");
     bus_expect(ADDR_PILOT_STATUS, 32'hFFFF_FFFF, 32'h0, "pilot threshold 200");
+    bus_write(ADDR_PILOT_CFG, 32'h0081_5A5A);
+    bus_transfer("pilot threshold 129");
+    bus_snapshot("pilot threshold 129");
+    bus_expect(ADDR_PILOT_STATUS, 32'hFFFF_FFFF, 32'h0, "pilot threshold 129");
+    bus_write(ADDR_PILOT_CFG, 32'h0080_5A5A);
+    bus_transfer("pilot threshold 128");
+    bus_snapshot("pilot threshold 128");
+    bus_expect(ADDR_PILOT_STATUS, 32'hFFFF_FFFF, 32'hFF, "pilot threshold 128");
     bus_write(ADDR_PILOT_CFG, PILOT_CFG_DEFAULT);
     bus_transfer("pilot threshold 96");
     bus_snapshot("pilot threshold 96");
@@ -859,13 +869,19 @@
     wait_ctrl_idle("transfer and snapshot together");
     check_status(8'hFF, 8'hFF, 8'hFF, 1'b1, 1'b1, "transfer and snapshot together");
 
-    // snapshot and clear
+    // snapshot and clear, the snapshot written with a transfer behind a running one, which it
+    // waits for before it is made, once
     check_statistics("before drops");
     block = plan_block(3);
     mark(1, block + 1, MARKER_BAD_CRC);
     mark(1, block + 3, MARKER_BAD_TYPE);
     wait_block_out(block + 3);
-    check_statistics("two drops");
+    bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_CTRL, CTRL_TRANSFER | CTRL_SNAPSHOT, "both commands behind a transfer");
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+      fail($sformatf("both commands behind a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
+    end
+    wait_ctrl_idle("both commands behind a transfer");
+    check_counters("two drops");
     check_statistics("cleared");
 
     // idle and busy transfers, and transfers not meant for us
@@ -923,14 +939,48 @@
     check_lane_info(1, "registers end");
     check_steady_status("registers end");
     bus_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL at the end");
+    check_shift_clock();
+  endtask
+
+  // Shift mode clocks every register from scan_clk, so the east outputs move only at its rising
+  // edges. The mode changes while both clocks are low, which keeps the clock mux from a glitch.
+  task automatic check_shift_clock();
+    logic [1027:0] held;
+    int moves;
+    @(negedge scan_clk);
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    moves = 0;
+    repeat (24) begin
+      @(posedge scan_clk);
+      held = {fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned};
+      #(scan_period_ns * 0.25);
+      if ({fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned} !== held) begin
+        moves++;
+      end
+      @(negedge scan_clk);
+      held = {fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned};
+      #(scan_period_ns * 0.25);
+      if ({fec_data, fec_valid, fec_block_start, fec_frame_start, fec_aligned} !== held) begin
+        fail("shift mode: an fec output moved at a falling scan_clk edge");
+      end
+    end
+    if (moves == 0) begin
+      fail("shift mode: no fec output moved at a rising scan_clk edge");
+    end
   endtask
 
   // lane faults, readmission, lane disable, lock loss by missing markers
   task automatic test_lanes();
     int block;
+    logic [23:0] perm;
+    logic [23:0] earlier;
     stream.frame_length = 3;
     stream.frame_random = 1;
     random_lanes(0, 1, MAX_SKEW);
+    // lane 6 leads the latest lane by less than a block, so that three of its missing markers
+    // pass before the frame decision of the third
+    skew_of[6] = 1 + skew_of[6] % 60;
     random_lags();
     gap_percent = 10;
     start_run();
@@ -970,23 +1020,42 @@
     apply_lane_enable(8'hFF, "lane 4 enabled");
     wait_aligned(3000, "lane 4 enabled");
 
-    // four markers missing on lane 6: unlock, then lock again
+    // Four markers missing on lane 6: unlock, then lock again. A frame starts at the third, with a
+    // new place for lane 6, which then takes the logical lane left over and no older claim.
     block = plan_block(2);
+    while (!stream.frame_start(block + 2)) begin
+      block++;
+    end
+    earlier = stream.frame_perm(block - 2);
+    perm = stream.frame_perm(block + 2);
+    if (perm[18 +: 3] == earlier[18 +: 3]) begin
+      stream.set_perm(block + 2, swapped(perm, 6, 2));
+    end
     for (int step = 0; step < 4; step++) begin
       mark(6, block + step, MARKER_NO_SYNC);
     end
     expected_lock_loss[6]++;
     wait_block_out(block + 3);
+    if (!block_aligned_state.exists(block + 2) || block_aligned_state[block + 2] != 1) begin
+      fail($sformatf("block %0d, whose lane order comes by elimination, did not start aligned", block + 2));
+    end
     wait_aligned(3000, "lane 6 relocked");
 
     // lock after three hits and unlock after one miss
     bus_write(ADDR_LOCK_CFG, 32'h0000_0013);
     bus_transfer("lock 3 unlock 1");
+    // The latest lane, lane 0, is among them. Its token is lost away from a frame start, because
+    // a frame start with two claims missing leaves the order unknown.
     block = plan_block(2);
+    while (stream.frame_start(block)) begin
+      block++;
+    end
+    mark(0, block, MARKER_BAD_CRC);
     mark(3, block, MARKER_BAD_CRC);
+    expected_lock_loss[0]++;
     expected_lock_loss[3]++;
     wait_block_out(block);
-    wait_aligned(3000, "lane 3 relocked after three hits");
+    wait_aligned(3000, "lanes 0 and 3 relocked after three hits");
     bus_write(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT);
     bus_transfer("lock defaults");
     wait_core(2 * BLOCK_WORDS);
