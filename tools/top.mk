@@ -34,7 +34,7 @@ TOP_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(LANE_VIEWS)/fau_lane.lef
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) tools/top_synth.tcl tools/top.mk $(TOP_FUNC_SDC) $(LANE_VIEWS)/fau_lane_slow.lib,)
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_CONFIG) $(addprefix $(TOP_FLOW_SCRIPTS)/,outline.tcl floorplan.tcl plan.tcl pdn.tcl \
   flow_constraints.tcl open_gates.tcl) flow/scripts/scan_swap.tcl,$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl bus_buffers.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
 
 top-synth: $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -51,7 +51,7 @@ $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY): $(LANE_VIEWS_DONE)
 	touch $@
 
 # outline, macros, pins, scan flops, taps and grid
-$(TOP)/floorplan.$(TOP_FLOORPLAN_KEY): FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+$(TOP)/floorplan.$(TOP_FLOORPLAN_KEY): private FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
 	rm -rf $(TOP)/floorplan.* $(TOP)/place.* $(TOP_WORK)
@@ -64,7 +64,7 @@ $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
 	touch $@
 
 # bands, global placement, scan chains, repair and legal placement
-$(TOP)/place.$(TOP_PLACE_KEY): FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+$(TOP)/place.$(TOP_PLACE_KEY): private FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 $(TOP)/place.$(TOP_PLACE_KEY): $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY)
 	rm -rf $(TOP)/place.*
@@ -93,3 +93,19 @@ top-image: top-place
 	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(abspath $(TOP_PLACED_DEF)) IMAGE_FILE=$(abspath $(TOP)/placed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(TOP_FLOW_SCRIPTS)/image.tcl > $(TOP)/image.log 2>&1
 	convert $(TOP)/placed.png -colors 16 PNG8:$(TOP_IMAGE)
+
+# overflow in a global routing log: the first route must end with none; the
+# guides that the incremental routes after repair leave are reported
+define route_overflow
+	awk '/^Total / && first == "" { first = $$NF } \
+	  /GRT-9010/ && match($$0, /by [0-9]+ tracks/) { left = substr($$0, RSTART + 3, RLENGTH - 10) } \
+	  /LPN-0001\] global_route:/ { guides = left + 0; left = 0 } \
+	  END { print "global route overflow:", first, "tracks after the first route,", guides, "in the guides"; \
+	  exit first != 0 }' $(1)
+endef
+
+# violations left by detailed routing in its log, which must be none
+define route_violations
+	awk '/Number of violations =/ { left = $$NF + 0 } /Total wire length =/ { length_um = $$(NF - 1) } \
+	  END { print "detailed route:", left, "violations,", length_um, "um of wire"; exit left != 0 }' $(1)
+endef
