@@ -298,7 +298,7 @@ TOP_CTS_KEY := $(call key,flow/fau_top/clock.mk $(addprefix $(TOP_FLOW_SCRIPTS)/
   clock_groups.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call key,flow/fau_top/route.mk $(TOP_FLOW_SCRIPTS)/clock_retune.tcl flow/scripts/report_timing.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call key,flow/fau_top/route.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
+TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
 TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ECO_KEY))
 TOP_GDS_KEY := $(call key,flow/scripts/gds_pins.py $(LANE_VIEWS)/fau_lane.gds,$(TOP_FINAL_KEY))
 
@@ -320,7 +320,7 @@ top_report = mkdir -p $(TOP)/timing; \
 
 # trunks, branch trees, memories on the register tree, matched insertion
 # delays and timing repair against the tree
-$(TOP)/cts.$(TOP_CTS_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS)
+$(TOP)/cts.$(TOP_CTS_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS)
 $(TOP)/cts.$(TOP_CTS_KEY): $(TOP)/place.$(TOP_PLACE_KEY)
 	rm -f $(TOP)/cts.* $(TOP)/grt.* $(TOP)/route.* $(TOP)/final.* $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-cts) > $(TOP)/cts.log 2>&1
@@ -329,18 +329,15 @@ $(TOP)/cts.$(TOP_CTS_KEY): $(TOP)/place.$(TOP_PLACE_KEY)
 
 # global routes with repair, judged before detailed routing: overflow, and
 # setup and hold in both modes at SS and FF
-# Overflow on a few gcell edges is left to detailed routing, which finds
-# more room than the global grid counts, as long as no share of the die is
-# over its capacity; more stops the run.
-TOP_GRT_OVERFLOW := 50
-
-$(TOP)/grt.$(TOP_GRT_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS)
+# The first route must end with no overflow. The buffers of the repairs and
+# of clock matching that follow are routed incrementally, which left 2 to 15
+# tracks on single gcell edges from run to run; detailed routing clears those,
+# and its own stage fails on any violation that it leaves.
+$(TOP)/grt.$(TOP_GRT_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS)
 $(TOP)/grt.$(TOP_GRT_KEY): $(TOP)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP)/grt.* $(TOP)/route.* $(TOP)/final.* $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-grt) > $(TOP)/grt.log 2>&1
-	awk '/^Total / { overflow = $$NF } /GRT-9011/ { over = $$(NF - 6) } \
-	  END { print "global route overflow:", overflow, "tracks,", over, "of the die over capacity"; \
-	  exit overflow > $(TOP_GRT_OVERFLOW) || over != "0.0%" }' $(TOP_LOGS)/5_1_grt.log
+	$(call route_overflow,$(TOP_LOGS)/5_1_grt.log)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,func,$(TOP_SLOW_LIBS),grt_func_slow)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,func,$(TOP_FAST_LIBS),grt_func_fast)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,shift,$(TOP_FAST_LIBS),grt_shift_fast)
@@ -348,11 +345,11 @@ $(TOP)/grt.$(TOP_GRT_KEY): $(TOP)/cts.$(TOP_CTS_KEY)
 	touch $@
 
 # detailed routes and filler cells
-$(TOP)/route.$(TOP_ROUTE_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS)
+$(TOP)/route.$(TOP_ROUTE_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS)
 $(TOP)/route.$(TOP_ROUTE_KEY): $(TOP)/grt.$(TOP_GRT_KEY)
 	rm -f $(TOP)/route.* $(TOP)/final.* $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > $(TOP)/route.log 2>&1
-	grep -h 'Number of violations\|Total wire length =' $(TOP_LOGS)/5_2_route.log | tail -n 2
+	$(call route_violations,$(TOP_LOGS)/5_2_route.log)
 	touch $@
 
 # the last setup and hold misses, in both modes at SS and FF, by a script on
@@ -374,13 +371,14 @@ $(TOP)/eco.$(TOP_ECO_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
 	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO)/eco.log)
 	grep '^eco:' $(TOP_ECO)/eco.log
+	$(call route_violations,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	touch $@
 
 # final database, its DEF and netlist for sign-off
-$(TOP)/final.$(TOP_FINAL_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
+$(TOP)/final.$(TOP_FINAL_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
 $(TOP)/final.$(TOP_FINAL_KEY): $(TOP)/eco.$(TOP_ECO_KEY)
 	rm -f $(TOP)/final.* $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-6_final.sdc do-6_report) > $(TOP)/final.log 2>&1
@@ -390,8 +388,12 @@ $(TOP)/final.$(TOP_FINAL_KEY): $(TOP)/eco.$(TOP_ECO_KEY)
 
 # the flow's GDS merge with the partitions' layouts, pin shapes copied to the
 # drawing datatype
-$(TOP)/gds.$(TOP_GDS_KEY): FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
-$(TOP)/gds.$(TOP_GDS_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
+# The merge reads the partition's GDS, which its views do not need, so the
+# partition's own build is taken to GDS first (empty with LANE_VIEWS given).
+LANE_GDS_DONE ?= $(LANE)/gds.$(LANE_GDS_KEY)
+
+$(TOP)/gds.$(TOP_GDS_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
+$(TOP)/gds.$(TOP_GDS_KEY): $(TOP)/final.$(TOP_FINAL_KEY) $(LANE_GDS_DONE)
 	rm -f $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-gds) > $(TOP)/gds.log 2>&1
 	$(PYTHON) flow/scripts/gds_pins.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_GDS)
@@ -493,6 +495,65 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/fau_top
 top-signoff: top-gds check-top-flat check-top-clocks check-top-cells check-channels check-top-scan
 	signoff run signoff/fau_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(TOP)/signoff.log; exit $$status
+
+# both levels from a clean checkout to GDS, then the sign-off command on the
+# partition and on the top, each with the project's own checks; the top's
+# run goes ahead when the partition's fails, and the target fails when
+# either does
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory lane-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff check-reset || status=1; \
+	exit $$status
+
+# abstract, timing views and extracted wires of the routed top, one corner a
+# session, from constraints without the port drivers
+TOP_VIEWS := $(TOP)/views
+TOP_VIEWS_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/views.tcl $(TOP_FUNC_SDC),$(TOP_FINAL_KEY))
+
+top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEWS)/views.sdc \
+  VIEW_DIR=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(call route_script,$(TOP_FLOW_SCRIPTS)/views.tcl,$(TOP_VIEWS)/views_$(1).log)
+
+.PHONY: top-views handoff
+top-views: $(TOP)/views.$(TOP_VIEWS_KEY)
+
+$(TOP)/views.$(TOP_VIEWS_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
+	rm -rf $(TOP)/views.* $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(TOP_VIEWS)/func.sdc
+	printf 'source %s\nsource %s\n' $(abspath $(TOP_VIEWS)/func.sdc) $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_VIEWS)/views.sdc
+	$(call top_view,slow,$(TOP_SLOW_LIBS))
+	$(call top_view,typical,$(TOP_TYPICAL_LIBS))
+	$(call top_view,fast,$(TOP_FAST_LIBS))
+	touch $@
+
+# the hand-off set of both levels in one folder: GDS, abstract, a timing
+# view and extracted wires for each corner, netlist, and the constraints of
+# both modes as each routed layout resolves them
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+
+mode_sdc = SDC_LIBS="$(1)" SDC_DB=$(2) SDC_SPEF=$(3) SDC_MODE=$(4) SDC_OUT=$(5) \
+  $(call route_script,flow/scripts/mode_sdc.tcl,$(6))
+lane_mode_sdc = $(call mode_sdc,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE)/fau_lane_slow.spef,$(LANE_$(1)_SDC),$(HANDOFF)/fau_lane_$(1).sdc,$(LANE)/handoff_$(1).log)
+top_mode_sdc = $(call mode_sdc,$(TOP_SLOW_LIBS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_VIEWS)/fau_top_slow.spef,$(TOP_$(1)_SDC),$(HANDOFF)/fau_top_$(1).sdc,$(TOP)/handoff_$(1).log)
+LANE_func_SDC = $(LANE_FUNC_SDC)
+LANE_shift_SDC = $(LANE_SHIFT_SDC)
+TOP_func_SDC = $(TOP_FUNC_SDC)
+TOP_shift_SDC = $(TOP_SHIFT_SDC)
+
+handoff: top-gds top-views lane-gds lane-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(LANE_GDS) $(LANE)/fau_lane.lef $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).lib $(LANE)/fau_lane_$(corner).spef) $(HANDOFF)
+	cp $(LANE_FINAL_NETLIST) $(HANDOFF)/fau_lane.v
+	cp $(TOP_GDS) $(HANDOFF)/fau_top.gds
+	cp $(TOP_VIEWS)/fau_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fau_top_$(corner).lib $(TOP_VIEWS)/fau_top_$(corner).spef) $(HANDOFF)
+	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/fau_top.v
+	$(foreach mode,func shift,$(call lane_mode_sdc,$(mode));)
+	$(foreach mode,func shift,$(call top_mode_sdc,$(mode));)
+	ls $(HANDOFF)
 
 # the routed top in sixteen colours
 top-routed-image: top-final

@@ -18,3 +18,8 @@ top_grt_2,fau_top,global route (congestion failed),-,-,-,4727,-,-,-,top_route_1.
 top_route_1,fau_top,detailed route,32.6,0.0,-99.3,10,0,6624,51385,top_route_1.rst
 top_route_2,fau_top,last repair,17.9,0.0,5.4,35,0,6677,52014,top_route_1.rst
 top_route_3,fau_top,last repair,11.9,0.0,10.5,43,0,6880,54849,top_route_1.rst
+top_grt_3,fau_top,global route (overflow gate failed),-18.8,-35.9,-18.5,62,-,-,-,top_route_4.rst
+top_route_4,fau_top,detailed route (pin shorts),-,-,-,7,2797,-,-,top_route_4.rst
+top_route_5,fau_top,last repair,-10.3,-12.9,-10.9,4,0,-,-,top_route_4.rst
+top_route_6,fau_top,last repair,5.4,0.0,-14.0,9,0,6763,53360,top_route_4.rst
+top_route_7,fau_top,last repair,11.8,0.0,-19.7,0,0,6704,52333,top_route_4.rst

@@ -101,12 +101,62 @@ set middle [expr {([um [[dict get $lanes 3] yMin]] + [um [[dict get $lanes 4] yM
 set capture_right [expr {[um [[dict get $memories 0 hi] xMax]] + $plan_row_halo + $column}]
 set right [expr {$core_right - $column - $plan_row_halo}]
 set left [expr {max($capture_right + $plan_row_halo, ($capture_right + $right) / 2)}]
-set group [make_region crossbar {}]
-set count [fill_group $group {^u_window\.read_data\[(\d+)\]}]
-incr count [fill_group $group {^u_crossbar\.(select|pending_select)\[(\d+)\]}]
-set half_height [expr {[plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($right - $left)}] $plan_row] / 2}]
-odb::dbBox_create [$group getRegion] {*}[lmap value [list $left [expr {$middle - $half_height}] $right [expr {$middle + $half_height}]] { dbu $value }]
-puts [format "bands: crossbar holds %d cells in %.1f um" $count [expr {2 * $half_height}]]
+set register_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_window\.read_data\[|^u_crossbar\.(select|pending_select)\[} [string map {\\ {}} [$inst getName]]]} {
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set half_height [expr {[plan_snap_up [expr {$register_area * $plan_logic_factor / $::env(PLACE_DENSITY) / ($right - $left)}] $plan_row] / 2}]
+
+# Every bit position is a crossbar of its own, from the eight lanes' read-data
+# registers of that bit to the eight output registers of that bit, so the
+# band is cut into slices of bits side by side, each holding its bits'
+# read-data registers and output multiplexers. Left free, the multiplexers
+# gathered at the band's east end, and the 1,024 outputs ran to their rows in
+# the few um beside the output column, which global routing overflowed.
+set slices 8
+set slice_bits [expr {$word / $slices}]
+set slice_width [expr {($right - $left) / $slices}]
+
+# each multiplexer cell by the bit it serves; the select decoding that
+# several bits share stays free
+set served {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_crossbar\.fec_data\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+    continue
+  }
+  set data [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == D"]
+  foreach cell [get_fanin -to $data -only_cells -flat] {
+    set name [get_full_name $cell]
+    if {$name eq "" || [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      continue
+    }
+    set slice [expr {$bit % $word / $slice_bits}]
+    if {[dict exists $served $name] && [dict get $served $name] != $slice} {
+      dict set served $name shared
+    } else {
+      dict set served $name $slice
+    }
+  }
+}
+
+set count 0
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set slice_left [expr {$left + $slice * $slice_width}]
+  set box [list $slice_left [expr {$middle - $half_height}] [expr {$slice_left + $slice_width}] [expr {$middle + $half_height}]]
+  set group [make_region crossbar_$slice [list $box]]
+  incr count [fill_group $group {^u_window\.read_data\[(\d+)\]} [list bit "expr {\$bit % $word / $slice_bits == $slice}"]]
+  dict for {name owner} $served {
+    set inst [$block findInst $name]
+    if {$owner eq $slice && $inst ne "NULL"} {
+      $group addInst $inst
+      incr count
+    }
+  }
+}
+puts [format "bands: crossbar holds %d cells in %d slices of %.1f by %.1f um" $count $slices $slice_width [expr {2 * $half_height}]]
 
 # tracker and window control at mid-height, west of the crossbar band, where
 # the eight partitions' descriptor pins and memories are nearest on average
@@ -130,7 +180,63 @@ set count [fill_group $group {^u_control\.(.*)}]
 incr count [fill_group $group {^u_clock_reset\.(u_hclk_reset_sync.*)}]
 set north_right [expr {$core_right - $column - $plan_row_halo}]
 set depth [plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($north_right - $control_left)}] $plan_row]
-odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left [expr {$core_top - $depth}] $north_right $core_top] { dbu $value }]
+set north_bottom [expr {$core_top - $depth}]
+
+# The CTRL write's data phase runs from the write-data inputs through a few
+# gates to hreadyout and hresp within one hclk period less both port budgets,
+# so those gates stand in a small box right under their pins, which the
+# floorplan set side by side, and the band's box leaves that corner out.
+set bus_outputs [get_ports -filter "direction == output" ahb_*]
+set input_names [lmap port [get_ports -filter "direction == input" ahb_*] { get_full_name $port }]
+set output_names [lmap port $bus_outputs { get_full_name $port }]
+set through_inputs {}
+foreach start [get_fanin -to $bus_outputs -startpoints_only -flat] {
+  if {[get_full_name $start] in $input_names} {
+    lappend through_inputs $start
+  }
+}
+set through_outputs {}
+set through_cells {}
+if {[llength $through_inputs]} {
+  foreach end [get_fanout -from $through_inputs -endpoints_only -flat] {
+    if {[get_full_name $end] in $output_names} {
+      lappend through_outputs $end
+    }
+  }
+  set feeding [lmap cell [get_fanin -to $through_outputs -only_cells -flat] { get_full_name $cell }]
+  foreach cell [get_fanout -from $through_inputs -only_cells -flat] {
+    set name [get_full_name $cell]
+    if {$name ne "" && $name in $feeding && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend through_cells [$block findInst $name]
+    }
+  }
+}
+
+set boxes [list [list $control_left $north_bottom $north_right $core_top]]
+if {[llength $through_cells]} {
+  set through_pins [concat $through_inputs $through_outputs]
+  set pin_sum 0.0
+  foreach port $through_pins {
+    set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set pin_sum [expr {$pin_sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  }
+  set through_middle [expr {$pin_sum / [llength $through_pins]}]
+  set through_left [plan_snap [expr {$through_middle - 2.7}] $plan_site]
+  set through_right [plan_snap [expr {$through_middle + 2.7}] $plan_site]
+  set through_bottom [expr {$core_top - 4 * $plan_row}]
+  set boxes [list \
+    [list $control_left $north_bottom $through_left $core_top] \
+    [list $through_right $north_bottom $north_right $core_top] \
+    [list $through_left $north_bottom $through_right $through_bottom]]
+  set through_group [make_region bus_through [list [list $through_left $through_bottom $through_right $core_top]]]
+  foreach inst $through_cells {
+    $through_group addInst $inst
+  }
+  puts [format "bands: bus_through holds %d cells under the pins at %.1f um" [llength $through_cells] $through_middle]
+}
+foreach box $boxes {
+  odb::dbBox_create [$group getRegion] {*}[lmap value $box { dbu $value }]
+}
 puts [format "bands: north holds %d cells in %.1f um" $count $depth]
 
 # south band: test muxes, root gates, dividers and reset synchronizers at the

@@ -92,6 +92,29 @@ for {set index 0} {$index < $plan_lanes} {incr index} {
   place_macro_at [dict get $memories $index hi] $high_x $memory_y MY
 }
 
+# The router reaches the memory pins on M4 from the side. A via from M5 onto
+# a pin overlaps the end of the supply rail beside it, so M5 is kept out of
+# each memory's pin column.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [instances_of fakeregfile_128x64] {
+  set column {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$column eq ""} {
+      set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $column left bottom right top
+      set column [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+  }
+  lassign $column left bottom right top
+  odb::dbObstruction_create $block $m5 [expr {$left - [dbu 0.1]}] $bottom [expr {$right + [dbu 0.1]}] $top
+}
+
 # pins on the tracks of their layer
 proc on_track {value} {
   expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}
@@ -161,7 +184,38 @@ set test_pins [concat {scan_clk scan_mode scan_en} [port_names scan_in*] [port_n
 place_group $test_pins north $lane_middle
 set bus_inputs [lsort -dictionary [lmap port [get_ports -filter "direction == input" ahb_*] { get_name $port }]]
 set bus_outputs [lsort -dictionary [lmap port [get_ports -filter "direction == output" ahb_*] { get_name $port }]]
-place_group [concat $bus_inputs {hclk hresetn} $bus_outputs] north $east_middle
+
+# bus inputs that reach a bus output through logic alone (the CTRL write's
+# data phase) stand next to those outputs in the middle of the group, because
+# that path has only what the two port budgets leave of the hclk period
+set through_inputs {}
+foreach start [get_fanin -to [get_ports -filter "direction == output" ahb_*] -startpoints_only -flat] {
+  if {[get_full_name $start] in $bus_inputs} {
+    lappend through_inputs [get_full_name $start]
+  }
+}
+set through_inputs [lsort -dictionary -unique $through_inputs]
+
+set through_outputs {}
+foreach name $through_inputs {
+  foreach end [get_fanout -from [get_ports $name] -endpoints_only -flat] {
+    if {[get_full_name $end] in $bus_outputs} {
+      lappend through_outputs [get_full_name $end]
+    }
+  }
+}
+set through_outputs [lsort -dictionary -unique $through_outputs]
+
+set other_inputs $bus_inputs
+foreach name $through_inputs {
+  set other_inputs [lsearch -all -inline -exact -not $other_inputs $name]
+}
+set other_outputs $bus_outputs
+foreach name $through_outputs {
+  set other_outputs [lsearch -all -inline -exact -not $other_outputs $name]
+}
+puts "floorplan: bus pins [concat $through_inputs $through_outputs] placed together"
+place_group [concat $other_inputs $through_inputs $through_outputs {hclk hresetn} $other_outputs] north $east_middle
 
 # south band: clock and reset under the partitions' mid-length, where the
 # root and the dividers sit at the foot of the trunk
