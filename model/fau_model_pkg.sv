@@ -298,6 +298,26 @@ package fau_model_pkg;
       return int'(position);
     endfunction
 
+    // correlator phase of a lane's pilots, counting from the first word of its stream
+    function int pilot_phase(input int lane);
+      longint phase;
+      phase = (longint'(pilot_position[lane]) - shift[lane]) % PILOT_PERIOD;
+      if (phase < 0) begin
+        phase = phase + PILOT_PERIOD;
+      end
+      return int'(phase);
+    endfunction
+
+    // pilot position in the block that puts a lane's pilots at a correlator phase
+    function void place_pilot(input int lane, input int phase);
+      longint position;
+      position = (longint'(phase) + shift[lane]) % PILOT_PERIOD;
+      if (position < 0) begin
+        position = position + PILOT_PERIOD;
+      end
+      pilot_position[lane] = int'(position);
+    endfunction
+
     function bit frame_start(input int block);
       if (frame_length <= 1) begin
         return 1;
