@@ -613,10 +613,11 @@ check-reset-fails:
 
 ci: ci-function ci-lane ci-top
 
-# mutants join once every run of the bench passes on the RTL
+# the bench, coverage and mutants of each level; CI_JOBS cores for each run
+CI_JOBS ?= 12
 ci-function: check-reset check-reset-fails
-	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_function
-	signoff run signoff/fau_top.toml --only lock,design,bench --out $(CI)/top_function
+	signoff run signoff/fau_lane.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/lane_function
+	signoff run signoff/fau_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top_function
 
 ci-lane: lane-place check-connect check-connect-fails lane-eqcheck lane-early check-floorplan check-floorplan-fails
 
