@@ -257,7 +257,8 @@ Access rules
 A transfer is taken when ``ahb_hsel`` and ``ahb_hready`` are 1 and
 ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY get an OKAY response with no
 action, and bursts are taken as single transfers. Every response is OKAY with
-no wait state unless the table below says otherwise.
+no wait state unless the table below says otherwise, except that every CTRL
+write takes one wait state first (see below).
 
 .. list-table:: Responses
    :header-rows: 1
@@ -287,12 +288,15 @@ domain are CTRL writes with TRANSFER or SNAPSHOT set and reads of STATUS,
 PILOT_STATUS, LANE_INFO and the counters. Unused bits read as 0, and writes to
 them are ignored.
 
-The response to a CTRL write depends on its write data, so it is decided in the
-data phase. ``ahb_hreadyout`` and ``ahb_hresp`` then follow ``ahb_hwdata[1:0]``
-through a few gates in the same cycle, and every other response comes straight
-from a register. The path from ``ahb_hwdata`` to these two outputs is timed
-against the sum of the input and output budgets below, which leaves 220 ps
-inside the block.
+The response to a CTRL write depends on its write data. Its data phase
+therefore starts with one wait state, at whose end the slave takes
+``ahb_hwdata[1:0]``; from the next cycle on the response is OKAY, ERROR or
+further wait states by the rows above. ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata`` all come straight from registers, so no path runs from an
+input port to an output port. A combinational response to ``ahb_hwdata``
+would have to fit between the input and output budgets below, 250 ps, less
+the clock derates of the reference register, and no delay met setup at SS
+and hold at FF together.
 
 Register map
 ------------
@@ -576,7 +580,8 @@ Requests that meet
      - wait states until it ends, then a new transfer
    * - SNAPSHOT written while a transfer runs, or TRANSFER while a snapshot
        runs
-     - OKAY at once, because the two handshakes are independent
+     - OKAY after the one wait state of every CTRL write, because the two
+       handshakes are independent
    * - read of a snapshot register while a snapshot runs
      - wait states, then the new value
    * - snapshot and a counter event in the same clk_qtr cycle

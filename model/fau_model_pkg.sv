@@ -54,6 +54,8 @@ package fau_model_pkg;
   localparam logic [31:0] CTRL_TRANSFER = 32'h0000_0001;
   localparam logic [31:0] CTRL_SNAPSHOT = 32'h0000_0002;
   localparam int CTRL_CORE_RESET_BIT = 8;
+  // wait states of every CTRL write, in which the slave takes its write data
+  localparam int CTRL_WRITE_WAITS = 1;
 
   // marker faults
   localparam int MARKER_CLEAN = 0;

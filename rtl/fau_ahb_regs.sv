@@ -54,8 +54,13 @@ module fau_ahb_regs
   logic address_phase;
   logic ready_held;
   logic error_held;
+  logic control_first;
+  logic control_held;
+  logic [1:0] control_bits_held;
+  logic [1:0] control_bits;
   logic control_phase;
-  logic control_needs_core;
+  logic control_first_next;
+  logic control_held_next;
   logic control_error;
   logic control_wait;
   logic pending;
@@ -124,7 +129,7 @@ module fau_ahb_regs
   end
 
   // A CTRL write needs the core domain, and waits, only by the command bits
-  // that it sets, which the data phase brings; the address phase decides the
+  // that it sets, which its data phase brings; the address phase decides the
   // rest.
   assign access_needs_core = select_snapshot && !access_write;
   assign access_error = access_illegal || (access_needs_core && core_in_reset);
@@ -139,33 +144,42 @@ module fau_ahb_regs
     end
   end
 
-  // data phase of a CTRL write, decided on its write data: ERROR where a
+  // data phase of a CTRL write: its first cycle is always a wait state, in
+  // which the command bits are taken from the write data and held. Each cycle
+  // then decides the next one's response from registers: ERROR where a
   // command bit is set while the core domain is in reset, otherwise wait
-  // states while the handshake of a set bit is busy
-  assign control_phase = write_commit && write_address == ADDRESS_CTRL;
-  assign control_needs_core = ahb_hwdata[0] || ahb_hwdata[1];
-  assign control_error = control_phase && control_needs_core && core_in_reset;
-  assign control_wait = control_phase && !control_error && ((ahb_hwdata[0] && !transfer_idle) || (ahb_hwdata[1] && !snapshot_idle));
+  // states while the handshake of a set bit is busy, otherwise OKAY.
+  assign control_phase = control_first || control_held;
+  assign control_bits = control_first ? ahb_hwdata[1:0] : control_bits_held;
+  assign control_error = control_phase && (control_bits[0] || control_bits[1]) && core_in_reset;
+  assign control_wait = control_phase && !control_error && ((control_bits[0] && !transfer_idle) || (control_bits[1] && !snapshot_idle));
 
-  // response
+  // response, registered for the next cycle
   // An address phase during the synchronized reset is ignored with an OKAY,
   // because the master can leave reset up to two hclk cycles before this
-  // slave does. A CTRL write's ERROR or wait states start in its data phase,
-  // where the registered response is OKAY, so no address phase meets them.
+  // slave does. A CTRL write holds the bus in wait states until its response
+  // is decided, so no address phase meets its data phase.
   always_comb begin
     response_ready = 1'b1;
     response_error = 1'b0;
     error_second_next = 1'b0;
     pending_next = 1'b0;
     write_commit_next = 1'b0;
+    control_first_next = 1'b0;
+    control_held_next = 1'b0;
     read_load = 1'b0;
     if (error_second) begin
       response_error = 1'b1;
-    end else if (control_error) begin
-      response_error = 1'b1;
-    end else if (control_wait) begin
-      write_commit_next = 1'b1;
     end else if (!rst_hclk_n) begin
+      response_ready = 1'b1;
+    end else if (control_error) begin
+      response_ready = 1'b0;
+      response_error = 1'b1;
+      error_second_next = 1'b1;
+    end else if (control_wait) begin
+      response_ready = 1'b0;
+      control_held_next = 1'b1;
+    end else if (control_phase) begin
       response_ready = 1'b1;
     end else if (access_valid) begin
       if (access_error) begin
@@ -175,6 +189,9 @@ module fau_ahb_regs
       end else if (access_wait) begin
         response_ready = 1'b0;
         pending_next = 1'b1;
+      end else if (access_write && select_control) begin
+        response_ready = 1'b0;
+        control_first_next = 1'b1;
       end else if (access_write) begin
         write_commit_next = 1'b1;
       end else begin
@@ -189,8 +206,8 @@ module fau_ahb_regs
     error_second <= error_second_next;
   end
 
-  assign ahb_hreadyout = ready_held && !control_error && !control_wait;
-  assign ahb_hresp = error_held || control_error;
+  assign ahb_hreadyout = ready_held;
+  assign ahb_hresp = error_held;
 
   always_ff @(posedge hclk) begin
     if (!rst_hclk_n) begin
@@ -199,14 +216,18 @@ module fau_ahb_regs
       pending_write <= 1'b0;
       write_commit <= 1'b0;
       write_address <= '0;
+      control_first <= 1'b0;
+      control_held <= 1'b0;
+      control_bits_held <= '0;
     end else begin
       pending <= pending_next;
       pending_address <= access_address;
       pending_write <= access_write;
       write_commit <= write_commit_next;
-      if (!control_wait) begin
-        write_address <= access_address;
-      end
+      write_address <= access_address;
+      control_first <= control_first_next;
+      control_held <= control_held_next;
+      control_bits_held <= control_bits;
     end
   end
 
@@ -240,8 +261,8 @@ module fau_ahb_regs
 
   // transfer and snapshot commands
   // One transfer starts by itself once the core domain is seen leaving reset.
-  assign transfer_start = transfer_idle && !core_in_reset && ((commit_control && ahb_hwdata[0]) || auto_transfer_pending);
-  assign snapshot_start = snapshot_idle && !core_in_reset && commit_control && ahb_hwdata[1];
+  assign transfer_start = transfer_idle && !core_in_reset && ((commit_control && control_bits[0]) || auto_transfer_pending);
+  assign snapshot_start = snapshot_idle && !core_in_reset && commit_control && control_bits[1];
 
   always_ff @(posedge hclk) begin
     if (!rst_hclk_n) begin

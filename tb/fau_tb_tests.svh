@@ -833,7 +833,7 @@
 
     // transfer behind transfer, snapshot behind snapshot, status read behind snapshot
     bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_CTRL, CTRL_TRANSFER, "transfer behind a transfer");
-    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] <= CTRL_WRITE_WAITS) begin
       fail($sformatf("transfer behind a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     wait_ctrl_idle("transfer behind a transfer");
@@ -846,7 +846,7 @@
     if (u_ahb.result_error[0]) begin
       fail("snapshot behind a snapshot: the first SNAPSHOT got ERROR");
     end
-    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] <= CTRL_WRITE_WAITS) begin
       fail($sformatf("snapshot behind a snapshot: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     data = u_ahb.result_data[2];
@@ -855,9 +855,10 @@
     end
     wait_ctrl_idle("snapshots");
 
-    // the two handshakes are independent, and both commands may be written together
+    // the two handshakes are independent, and both commands may be written together; a CTRL write
+    // takes its one wait state and no more
     bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_CTRL, CTRL_SNAPSHOT, "snapshot during a transfer");
-    if (u_ahb.result_error[1] || u_ahb.result_waits[1] != 0) begin
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] != CTRL_WRITE_WAITS) begin
       fail($sformatf("snapshot during a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     wait_ctrl_idle("snapshot during a transfer");
@@ -877,7 +878,7 @@
     mark(1, block + 3, MARKER_BAD_TYPE);
     wait_block_out(block + 3);
     bus_pair(1'b1, ADDR_CTRL, CTRL_TRANSFER, 1'b1, ADDR_CTRL, CTRL_TRANSFER | CTRL_SNAPSHOT, "both commands behind a transfer");
-    if (u_ahb.result_error[1] || u_ahb.result_waits[1] == 0) begin
+    if (u_ahb.result_error[1] || u_ahb.result_waits[1] <= CTRL_WRITE_WAITS) begin
       fail($sformatf("both commands behind a transfer: error %0d, %0d wait states", u_ahb.result_error[1], u_ahb.result_waits[1]));
     end
     wait_ctrl_idle("both commands behind a transfer");
