@@ -192,6 +192,13 @@ package fau_model_pkg;
     endfunction
   endclass
 
+  typedef struct {
+    int lane;
+    int position;
+    int first;
+    int last;
+  } twin_t;
+
   // per-lane symbol streams: markers, pilots and data in block space
   class fau_stream;
     int unsigned seed;
@@ -208,6 +215,7 @@ package fau_model_pkg;
     bit perm_static;
     logic [23:0] static_perm;
     int marker_fault[longint];
+    twin_t twins[$];
     int pilot_fault[longint];
     int false_sync[longint];
     logic [23:0] perm_override[int];
@@ -243,6 +251,11 @@ package fau_model_pkg;
 
     function void stop_pilots(input int lane, input int block);
       pilots_off_block[lane] = block;
+    endfunction
+
+    // data with the pilot value at another position of every period, from block first up to last
+    function void add_twin_pilot(input int lane, input int position, input int first, input int last);
+      twins.push_back('{lane: lane, position: position, first: first, last: last});
     endfunction
 
     static function logic [23:0] identity_perm();
@@ -454,6 +467,12 @@ package fau_model_pkg;
           end
           marker = marker_bits(token);
           return marker[16*(position - start) +: 16];
+        end
+      end
+      foreach (twins[index]) begin
+        if (twins[index].lane == lane && block >= twins[index].first && block < twins[index].last
+            && position % PILOT_PERIOD == twins[index].position) begin
+          return block >= pilot_switch_block ? pilot_value : pilot_value_before;
         end
       end
       if (is_pilot_position(lane, block, position)) begin

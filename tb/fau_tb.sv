@@ -1131,13 +1131,15 @@ module fau_tb;
   task automatic place_new_lanes();
     int base;
     int origin_block;
+    int diagonal[LANES];
+    diagonal = '{0, 35, 18, 31, 13, 41, 54, 60};
     base = fixed_base >= 0 ? fixed_base : random.range(0, 63);
     origin_block = 256 + random.range(0, 255);
     place_lanes(origin_block, base);
     for (int lane = 0; lane < LANES; lane++) begin
       phase_known[lane] = 1;
       if (pilot_diagonal) begin
-        stream.place_pilot(lane, 8 * lane + (5 * lane) % 8);
+        stream.place_pilot(lane, diagonal[lane]);
       end
     end
   endtask

@@ -332,6 +332,9 @@
     logic [23:0] perm;
     stream.frame_length = 2;
     random_lanes(0, 1, MAX_SKEW);
+    // lane 6 leads by more than a block, so that its first lost token is missed before the frame
+    // decision of the block before it
+    skew_of[6] = 90 + skew_of[6] % 36;
     random_lags();
     gap_percent = 10;
     start_run();
@@ -347,6 +350,11 @@
     mark(0, plan + 11, MARKER_BAD_CRC);
     for (int block = plan + 13; block <= plan + 15; block++) begin
       mark(6, block, MARKER_BAD_CRC);
+    end
+    // an odd logical lane for lane 6 in the frame whose claim is held over that miss
+    perm = stream.frame_perm(plan + 12);
+    if (perm[18] == 1'b0) begin
+      stream.set_perm(plan + 12, swapped(perm, 6, stream.carrier(int'(perm[18 +: 3]) + 1, plan + 12)));
     end
     stream.add_false_sync(1, plan + 3, 200, 1);
     stream.add_false_sync(2, plan + 5, 300, 0);
@@ -520,6 +528,40 @@
     bus_snapshot("no pilots on lane 4");
     bus_expect(ADDR_PILOT_STATUS, 32'hFFFF_FFFF, 32'hEF, "no pilots on lane 4");
     expect_steady = 0;
+
+    // The pilot value also in the symbol before lane 5's pilots, up to a block whose marker period
+    // loses a pilot, and in the symbol after lane 2's pilots, through a flush. Lane 5 keeps its
+    // phase, because a symbol of the marker never moves it, and lane 2 locks on one of the two.
+    block = plan_block(1);
+    stream.add_twin_pilot(5, stream.pilot_position[5] - 1, block, block + 5);
+    stream.pilot_fault[fau_stream::fault_key(5, block + 5)] = 0;
+    stream.add_twin_pilot(2, stream.pilot_position[2] + 1, block, 32'h7FFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_pilot_error[lane] = lane == 5 ? 1 : 0;
+    end
+    wait_marker(2, block + 1);
+    set_fault(2, 1);
+    wait_core(40);
+    set_fault(2, 0);
+    wait_aligned(3000, "lane 2 readmitted with two pilot phases");
+    wait_block_out(block + 5);
+    check_statistics("two pilot phases");
+    bus_expect(ADDR_PILOT_STATUS, 32'hFFFF_FFFF, 32'hEF, "two pilot phases");
+
+    // The pilot value also at symbols 0 and 6 of lane 3's pilot word, the first left out in every
+    // marker period. Both pass the lost pilot at once, at 123 and 126, so with the threshold at 127
+    // the lane unlocks, and the loss of the second a block later is no pilot error.
+    bus_write(ADDR_PILOT_CFG, 32'h007F_3C3C);
+    bus_transfer("pilot threshold 127");
+    block = plan_block(1);
+    stream.add_twin_pilot(3, stream.pilot_position[3] - 2, block, block + 3);
+    stream.add_twin_pilot(3, stream.pilot_position[3] + 4, block, block + 3);
+    stream.pilot_fault[fau_stream::fault_key(3, block + 2)] = 7;
+    expected_pilot_error[3] = 1;
+    wait_block_out(block + 3);
+    check_statistics("three pilot values in one word");
+    bus_write(ADDR_PILOT_CFG, 32'h0060_3C3C);
+    bus_transfer("pilot threshold 96");
   endtask
 
   // after hresetn the slave takes its first address phase at the third rising hclk edge, and the two
