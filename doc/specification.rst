@@ -510,7 +510,9 @@ through a clk_core stage.
 Among the locked lanes, the latest lane is the one with the largest origin,
 compared as signed 14-bit differences. Every locked lane gets
 skew_i = O_latest - O_i, and a lane whose skew exceeds 125 is refused and not
-aligned. The lane order changes only at a frame start of the latest aligned
+aligned. A lane takes no part in the decision for the block of its first good
+token after HUNT, because the first words of that block were shifted before
+the token's offset reached its shifter. It joins at the next decision. The lane order changes only at a frame start of the latest aligned
 lane, and the skews only as described below. That is its block whose token is
 ``TYPE_FRAME``, or, when that token was dropped, the block whose sequence
 number the other aligned lanes' ``TYPE_FRAME`` tokens carry. The decision is

@@ -45,6 +45,8 @@ module fau_tracker
   logic [LANES-1:0] claim_valid;
   logic [LANES-1:0] claim_frame;
   logic [LANES-1:0][LANE_WIDTH-1:0] claim_lane;
+  logic [LANES-1:0] claim_first;
+  logic [LANES-1:0] settled;
 
   logic target_valid;
   logic [COUNT_WIDTH-1:0] target_origin;
@@ -110,7 +112,8 @@ module fau_tracker
       .lock_loss        (lock_loss[i]),
       .claim_valid      (claim_valid[i]),
       .claim_frame      (claim_frame[i]),
-      .claim_lane       (claim_lane[i])
+      .claim_lane       (claim_lane[i]),
+      .claim_first      (claim_first[i])
     );
   end
 
@@ -161,13 +164,15 @@ module fau_tracker
   assign target_same = target_valid && reference_valid && target_origin == reference_origin;
   assign target_follow = !switch_armed && target_same;
 
+  assign settled = locked & ~claim_first;
+
   always_comb begin
     if (switch_fire) begin
-      candidate = switch_set & locked;
+      candidate = switch_set & settled;
     end else if (target_follow) begin
-      candidate = target_set & locked;
+      candidate = target_set & settled;
     end else begin
-      candidate = commit_set & locked;
+      candidate = commit_set & settled;
     end
   end
 

@@ -23,7 +23,8 @@ module fau_tracker_lane
   output logic                    lock_loss,
   output logic                    claim_valid,
   output logic                    claim_frame,
-  output logic [LANE_WIDTH-1:0]   claim_lane
+  output logic [LANE_WIDTH-1:0]   claim_lane,
+  output logic                    claim_first
 );
 
   typedef enum logic [1:0] {
@@ -35,6 +36,7 @@ module fau_tracker_lane
   // one remembered token per sequence parity
   typedef struct packed {
     logic                  valid;
+    logic                  first;
     logic                  tag;
     logic                  frame;
     logic [LANE_WIDTH-1:0] lane;
@@ -105,7 +107,7 @@ module fau_tracker_lane
   assign tally_next = {1'b0, tally} + 5'd1;
   assign direct_lock = lock_count <= 4'd1;
 
-  assign token_claim = '{valid: 1'b1, tag: desc_seq[1], frame: desc_frame, lane: desc_lane};
+  assign token_claim = '{valid: 1'b1, first: restart, tag: desc_seq[1], frame: desc_frame, lane: desc_lane};
 
   // lock state machine
   always_ff @(posedge clk) begin
@@ -164,5 +166,9 @@ module fau_tracker_lane
   assign claim_valid = claim_now || (stored.valid && stored.tag == event_seq[1]);
   assign claim_frame = claim_now ? desc_frame : stored.frame;
   assign claim_lane = claim_now ? desc_lane : stored.lane;
+
+  // The block of a restart token was shifted before its offset arrived, so
+  // the lane sits out that block's decision.
+  assign claim_first = !claim_now && stored.valid && stored.tag == event_seq[1] && stored.first;
 
 endmodule

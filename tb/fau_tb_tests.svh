@@ -328,6 +328,7 @@
   // bad tokens and false sync words never move a boundary; a lost frame token is filled by elimination
   task automatic test_tokens();
     int plan;
+    int first_block;
     int rises;
     logic [23:0] perm;
     stream.frame_length = 2;
@@ -392,6 +393,95 @@
     end
     check_statistics("tokens");
     check_steady_status("tokens");
+
+    // elimination with lane 0 latest, then with lane 6 latest
+    elimination_frames(0, 3, 6, "elimination, lane 0 latest");
+    random_lanes(6, 1, MAX_SKEW);
+    skew_of[5] = 110;
+
+    // The restart numbers the blocks afresh, so faults, orders and arrivals kept
+    // under the old numbers are cleared to keep them off the new blocks.
+    stream.marker_fault.delete();
+    stream.false_sync.delete();
+    stream.perm_override.delete();
+    stream.cached_origin = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < ARRIVALS; slot++) begin
+        arrival_block[lane][slot] = -1;
+      end
+    end
+    restart_traffic(RESET_EDGES, 0, 0);
+    block_aligned_state.delete();
+    exempt_frame.delete();
+    wait_aligned(3000, "tokens, lane 6 latest");
+    check_statistics("tokens, lane 6 latest");
+    elimination_frames(6, 0, 6, "elimination, lane 6 latest");
+
+    // Lane 5, far ahead, returns at a new offset just before a frame start. The
+    // first words of that block are shifted before its first token sets the offset.
+    set_fault(5, 1);
+    wait_core(3 * BLOCK_WORDS);
+    first_block = newest_block[5] + 2;
+    first_block = first_block + (first_block % 2);
+    wait_marker(5, first_block - 1);
+    wait_core(2);
+    stream.move_lane(5, 0, 2);
+    set_fault(5, 0);
+    wait_aligned(3000, "lane 5 readmitted at a new offset");
+    wait_core(4 * BLOCK_WORDS);
+    check_statistics("lane 5 readmitted at a new offset");
+    check_steady_status("lane 5 readmitted at a new offset");
+  endtask
+
+  // lost frame tokens where the order changes and where it stays
+  task automatic elimination_frames(input int latest_lane, input int other_lane, input int missing_lane, input string what);
+    int plan;
+    int rises;
+    logic [23:0] perm;
+    plan = plan_block(3);
+    plan = plan + (plan % 2);
+
+    // a lane's frame token lost where its logical lane changes
+    perm = stream.frame_perm(plan);
+    stream.set_perm(plan + 2, swapped(perm, other_lane, (other_lane + 3) % LANES));
+    mark(other_lane, plan + 2, MARKER_BAD_CRC);
+
+    // three markers lost around a frame start that moves the lane
+    perm = stream.frame_perm(plan + 4);
+    stream.set_perm(plan + 6, swapped(perm, missing_lane, (missing_lane + 5) % LANES));
+    for (int block = plan + 5; block <= plan + 7; block++) begin
+      mark(missing_lane, block, MARKER_NO_SYNC);
+    end
+
+    // the latest lane's frame token lost where its logical lane changes
+    perm = stream.frame_perm(plan + 8);
+    stream.set_perm(plan + 10, swapped(perm, latest_lane, other_lane));
+    mark(latest_lane, plan + 10, MARKER_BAD_CRC);
+
+    // frame tokens lost where the order stays
+    stream.set_perm(plan + 14, stream.frame_perm(plan + 12));
+    mark(latest_lane, plan + 14, MARKER_BAD_CRC);
+    stream.set_perm(plan + 18, stream.frame_perm(plan + 16));
+    mark(other_lane, plan + 18, MARKER_BAD_CRC);
+
+    rises = aligned_rises;
+    expect_steady = 1;
+    expect_all_visible(1);
+    wait_block_out(plan + 19);
+    expect_steady = 0;
+    expect_all_visible(0);
+    for (int block = plan; block <= plan + 19; block++) begin
+      if (!block_aligned_state.exists(block)) begin
+        fail($sformatf("%s: block %0d never started at the output", what, block));
+      end else if (!block_aligned_state[block]) begin
+        fail($sformatf("%s: block %0d started with fec_aligned low", what, block));
+      end
+    end
+    if (aligned_rises != rises) begin
+      fail($sformatf("%s: fec_aligned rose %0d times, expected it to stay high", what, aligned_rises - rises));
+    end
+    check_statistics(what);
+    check_steady_status(what);
   endtask
 
   // the block's latest lane is lost and regained
