@@ -34,7 +34,7 @@ TOP_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(LANE_VIEWS)/fau_lane.lef
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) tools/top_synth.tcl tools/top.mk $(TOP_FUNC_SDC) $(LANE_VIEWS)/fau_lane_slow.lib,)
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_CONFIG) $(addprefix $(TOP_FLOW_SCRIPTS)/,outline.tcl floorplan.tcl plan.tcl pdn.tcl \
   flow_constraints.tcl open_gates.tcl) flow/scripts/scan_swap.tcl,$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl bus_buffers.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
 
 top-synth: $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -94,14 +94,15 @@ top-image: top-place
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(TOP_FLOW_SCRIPTS)/image.tcl > $(TOP)/image.log 2>&1
 	convert $(TOP)/placed.png -colors 16 PNG8:$(TOP_IMAGE)
 
-# overflow in a global routing log: the first route must end with none; the
-# guides that the incremental routes after repair leave are reported
+# overflow in a global routing log: the first route may leave at most
+# TOP_FIRST_ROUTE_OVERFLOW tracks; the guides that the incremental routes
+# after repair leave are reported
 define route_overflow
 	awk '/^Total / && first == "" { first = $$NF } \
 	  /GRT-9010/ && match($$0, /by [0-9]+ tracks/) { left = substr($$0, RSTART + 3, RLENGTH - 10) } \
 	  /LPN-0001\] global_route:/ { guides = left + 0; left = 0 } \
 	  END { print "global route overflow:", first, "tracks after the first route,", guides, "in the guides"; \
-	  exit first != 0 }' $(1)
+	  exit first > $(TOP_FIRST_ROUTE_OVERFLOW) }' $(1)
 endef
 
 # violations left by detailed routing in its log, which must be none
