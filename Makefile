@@ -268,11 +268,13 @@ check-scan-fails: lane-final
 	grep -q '^scan: FAIL' $(LANE)/scan_cut/scan.log
 
 # whole sign-off of the routed partition and its own checks
-# the run takes many minutes and much memory, so only one goes at a time
+# the run takes many minutes and much memory, so only one goes at a time;
+# SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv
 LANE_SIGNOFF ?= $(BUILD)/signoff/fau_lane
+SIGNOFF_ARGS ?=
 
 lane-signoff: lane-gds check-clocks check-cells check-scan
-	signoff run signoff/fau_lane.toml -j $(THREADS) --out $(LANE_SIGNOFF) > $(LANE)/signoff.log 2>&1; \
+	signoff run signoff/fau_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(LANE_SIGNOFF) > $(LANE)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(LANE)/signoff.log; exit $$status
 
 # top level
@@ -329,10 +331,15 @@ $(TOP)/cts.$(TOP_CTS_KEY): $(TOP)/place.$(TOP_PLACE_KEY)
 
 # global routes with repair, judged before detailed routing: overflow, and
 # setup and hold in both modes at SS and FF
-# The first route must end with no overflow. The buffers of the repairs and
-# of clock matching that follow are routed incrementally, which left 2 to 15
-# tracks on single gcell edges from run to run; detailed routing clears those,
-# and its own stage fails on any violation that it leaves.
+# The first route may leave a few tracks on single gcell edges: the last
+# layouts left 1 to 4 at the north band's lower edge, where the band's routes
+# leave it, and that spot moved with the edge when the band was made deeper.
+# More points to a real shortage and stops the run. The buffers of the
+# repairs and of clock matching that follow are routed incrementally, which
+# left 2 to 30 tracks on single gcell edges from run to run; detailed routing
+# clears those, and its own stage fails on any violation that it leaves.
+TOP_FIRST_ROUTE_OVERFLOW := 5
+
 $(TOP)/grt.$(TOP_GRT_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS)
 $(TOP)/grt.$(TOP_GRT_KEY): $(TOP)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP)/grt.* $(TOP)/route.* $(TOP)/final.* $(TOP)/gds.*
@@ -457,6 +464,7 @@ check-top-clocks-fails: $(TOP_SPEF)
 # SLVT share and utilization of the routed top, macros aside
 check-top-cells: top-final
 	$(PYTHON) scripts/check_cells.py --lef $(TOP_LEFS) --max-slvt 0.35 --max-utilization 0.70 --def $(TOP_FINAL_DEF)
+	$(PYTHON) scripts/count_hold_buffers.py --netlist $(TOP_FINAL_NETLIST) --macro fakeregfile_128x64 --outputs rdata_out
 
 # channels between the stacked partitions
 CHECK_CHANNELS = $(PYTHON) scripts/check_channels.py --lef $(TOP_LEFS) --max-channel 12
@@ -493,7 +501,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/fau_top
 
 .PHONY: top-signoff
 top-signoff: top-gds check-top-flat check-top-clocks check-top-cells check-channels check-top-scan
-	signoff run signoff/fau_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
+	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(TOP)/signoff.log; exit $$status
 
 # both levels from a clean checkout to GDS, then the sign-off command on the

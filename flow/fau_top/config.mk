@@ -48,7 +48,6 @@ export PLACE_DENSITY = 0.55
 export GPL_KEEP_OVERFLOW = 0.2
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(TOP_SCRIPTS)/bus_buffers.tcl
 
 
 # clock tree, and routing to the final layout

@@ -158,14 +158,17 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 }
 puts [format "bands: crossbar holds %d cells in %d slices of %.1f by %.1f um" $count $slices $slice_width [expr {2 * $half_height}]]
 
-# tracker and window control at mid-height, west of the crossbar band, where
-# the eight partitions' descriptor pins and memories are nearest on average
-# The advance control stays free: its one-cycle paths from every partition's
-# push pins want it beside the partitions' east ends.
+# tracker, advance and window control at mid-height, west of the crossbar
+# band, where the eight partitions' descriptor pins and memories are nearest
+# on average
+# Left free, the advance control's registers followed the partitions' push
+# pins into the channel between lanes 3 and 4, and the repair buffers of the
+# routes through it overfilled that channel five times over.
 set control_right [expr {$left - $plan_row_halo}]
 set control_left [expr {$capture_right + $plan_row_halo}]
 set group [make_region control {}]
 set count [fill_group $group {^u_tracker\.(.*)}]
+incr count [fill_group $group {^u_advance\.(.*)}]
 incr count [fill_group $group {^u_window\.(.*)} {name {expr {![string match capture_data* $name] && ![string match read_data* $name]}}}]
 set half_height [expr {[plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($control_right - $control_left)}] $plan_row] / 2}]
 odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left [expr {$middle - $half_height}] $control_right [expr {$middle + $half_height}]] { dbu $value }]
@@ -182,61 +185,7 @@ set north_right [expr {$core_right - $column - $plan_row_halo}]
 set depth [plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($north_right - $control_left)}] $plan_row]
 set north_bottom [expr {$core_top - $depth}]
 
-# The CTRL write's data phase runs from the write-data inputs through a few
-# gates to hreadyout and hresp within one hclk period less both port budgets,
-# so those gates stand in a small box right under their pins, which the
-# floorplan set side by side, and the band's box leaves that corner out.
-set bus_outputs [get_ports -filter "direction == output" ahb_*]
-set input_names [lmap port [get_ports -filter "direction == input" ahb_*] { get_full_name $port }]
-set output_names [lmap port $bus_outputs { get_full_name $port }]
-set through_inputs {}
-foreach start [get_fanin -to $bus_outputs -startpoints_only -flat] {
-  if {[get_full_name $start] in $input_names} {
-    lappend through_inputs $start
-  }
-}
-set through_outputs {}
-set through_cells {}
-if {[llength $through_inputs]} {
-  foreach end [get_fanout -from $through_inputs -endpoints_only -flat] {
-    if {[get_full_name $end] in $output_names} {
-      lappend through_outputs $end
-    }
-  }
-  set feeding [lmap cell [get_fanin -to $through_outputs -only_cells -flat] { get_full_name $cell }]
-  foreach cell [get_fanout -from $through_inputs -only_cells -flat] {
-    set name [get_full_name $cell]
-    if {$name ne "" && $name in $feeding && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-      lappend through_cells [$block findInst $name]
-    }
-  }
-}
-
-set boxes [list [list $control_left $north_bottom $north_right $core_top]]
-if {[llength $through_cells]} {
-  set through_pins [concat $through_inputs $through_outputs]
-  set pin_sum 0.0
-  foreach port $through_pins {
-    set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
-    set pin_sum [expr {$pin_sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-  }
-  set through_middle [expr {$pin_sum / [llength $through_pins]}]
-  set through_left [plan_snap [expr {$through_middle - 2.7}] $plan_site]
-  set through_right [plan_snap [expr {$through_middle + 2.7}] $plan_site]
-  set through_bottom [expr {$core_top - 4 * $plan_row}]
-  set boxes [list \
-    [list $control_left $north_bottom $through_left $core_top] \
-    [list $through_right $north_bottom $north_right $core_top] \
-    [list $through_left $north_bottom $through_right $through_bottom]]
-  set through_group [make_region bus_through [list [list $through_left $through_bottom $through_right $core_top]]]
-  foreach inst $through_cells {
-    $through_group addInst $inst
-  }
-  puts [format "bands: bus_through holds %d cells under the pins at %.1f um" [llength $through_cells] $through_middle]
-}
-foreach box $boxes {
-  odb::dbBox_create [$group getRegion] {*}[lmap value $box { dbu $value }]
-}
+odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left $north_bottom $north_right $core_top] { dbu $value }]
 puts [format "bands: north holds %d cells in %.1f um" $count $depth]
 
 # south band: test muxes, root gates, dividers and reset synchronizers at the

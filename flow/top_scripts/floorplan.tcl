@@ -185,37 +185,7 @@ place_group $test_pins north $lane_middle
 set bus_inputs [lsort -dictionary [lmap port [get_ports -filter "direction == input" ahb_*] { get_name $port }]]
 set bus_outputs [lsort -dictionary [lmap port [get_ports -filter "direction == output" ahb_*] { get_name $port }]]
 
-# bus inputs that reach a bus output through logic alone (the CTRL write's
-# data phase) stand next to those outputs in the middle of the group, because
-# that path has only what the two port budgets leave of the hclk period
-set through_inputs {}
-foreach start [get_fanin -to [get_ports -filter "direction == output" ahb_*] -startpoints_only -flat] {
-  if {[get_full_name $start] in $bus_inputs} {
-    lappend through_inputs [get_full_name $start]
-  }
-}
-set through_inputs [lsort -dictionary -unique $through_inputs]
-
-set through_outputs {}
-foreach name $through_inputs {
-  foreach end [get_fanout -from [get_ports $name] -endpoints_only -flat] {
-    if {[get_full_name $end] in $bus_outputs} {
-      lappend through_outputs [get_full_name $end]
-    }
-  }
-}
-set through_outputs [lsort -dictionary -unique $through_outputs]
-
-set other_inputs $bus_inputs
-foreach name $through_inputs {
-  set other_inputs [lsearch -all -inline -exact -not $other_inputs $name]
-}
-set other_outputs $bus_outputs
-foreach name $through_outputs {
-  set other_outputs [lsearch -all -inline -exact -not $other_outputs $name]
-}
-puts "floorplan: bus pins [concat $through_inputs $through_outputs] placed together"
-place_group [concat $other_inputs $through_inputs $through_outputs {hclk hresetn} $other_outputs] north $east_middle
+place_group [concat $bus_inputs {hclk hresetn} $bus_outputs] north $east_middle
 
 # south band: clock and reset under the partitions' mid-length, where the
 # root and the dividers sit at the foot of the trunk

@@ -71,15 +71,19 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $
 set strip_offset [expr {$memory_left - 0.54 - 0.15 - 0.408 * 1.5 - 0.072 - $core_left}]
 add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset $strip_offset -number_of_straps 1
 
+# The kit's deck allows M6 and M7 no wider than 0.64 um across their
+# direction, and V6 cuts no closer than 45 nm, which the via rules' own arrays
+# break. Stacks through M6 and M7 therefore take at most six cuts across a
+# wide strap, at a pitch of 80 nm.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -dont_use_vias {.*widePWR.*}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: their M6 supply pins meet the M9 straps through via stacks
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells fau_lane -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid lanes -layers {M6 M9}
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.08 0.08} -max_columns 6 -dont_use_vias {.*widePWR.*}
 
 # window memories
 # A memory draws 7.5 mW in 281 um2 at sign-off's workload, about sixty times
@@ -93,5 +97,5 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_1
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.6
 add_pdn_stripe -grid memories -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.08 0.08} -dont_use_vias {.*widePWR.*}
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch {0.114 0.114}
