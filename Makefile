@@ -289,8 +289,11 @@ TOP_FINAL_NETLIST := $(TOP)/final.v
 TOP_GDS := $(TOP)/final.gds
 TOP_ROUTED_IMAGE := doc/images/fau_top_routed.png
 # hold slack that the last repair aims for: 5 ps left one shift path 0.6 ps
-# short at sign-off, which sets the scan inputs' reference a little apart
-TOP_ECO_HOLD_MARGIN := 10
+# short at sign-off, which sets the scan inputs' reference a little apart,
+# and 10 ps left the outputs 1.0 ps short in shift mode at FF in the flat
+# timing, whose mean-arrival reference register lies 12.5 ps later than the
+# top's alone
+TOP_ECO_HOLD_MARGIN := 20
 # setup slack that it aims for, against the few ps by which sign-off's
 # extraction differs from the layout's
 TOP_ECO_SETUP_MARGIN := 10
@@ -500,9 +503,15 @@ check-top-scan-fails: top-final
 TOP_SIGNOFF ?= $(BUILD)/signoff/fau_top
 
 .PHONY: top-signoff
-top-signoff: top-gds check-top-flat check-top-clocks check-top-cells check-channels check-top-scan
-	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
-	  status=$$?; tail -n 1 $(TOP)/signoff.log; exit $$status
+# the own checks run to their end and the sign-off command runs after them
+# whatever they find; the target fails when any of them does
+TOP_OWN_CHECKS := check-top-flat check-top-clocks check-top-cells check-channels check-top-scan
+
+top-signoff: top-gds
+	status=0; \
+	for check in $(TOP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 || status=1; \
+	tail -n 1 $(TOP)/signoff.log; exit $$status
 
 # both levels from a clean checkout to GDS, then the sign-off command on the
 # partition and on the top, each with the project's own checks; the top's

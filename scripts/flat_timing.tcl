@@ -30,6 +30,28 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set tns [total_negative_slack -max]
 puts [format "flat: %s setup %.1f ps (total %.1f ps), hold %.1f ps" $name $setup $tns $hold]
+
+# window memories: their inputs, and the registers behind their read data
+set memories [get_cells -filter "ref_name == fakeregfile_128x64" *]
+if {![llength $memories]} {
+  error "flat: no window memory in the design"
+}
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input && is_clock == 0"]
+set memory_outputs [get_pins -of_objects $memories -filter "direction == output"]
+foreach {label option pins} [list inputs -to $memory_inputs "read data" -through $memory_outputs] {
+  set slacks {}
+  foreach delay {max min} {
+    set ends [find_timing_paths $option $pins -path_delay $delay -group_path_count 1]
+    if {![llength $ends]} {
+      error "flat: no timed path at the memories' $label"
+    }
+    lappend slacks [get_property [lindex $ends 0] slack]
+  }
+  puts [format "flat: %s memory %s setup %.1f ps, hold %.1f ps" $name $label {*}$slacks]
+  set setup [expr {min($setup, [lindex $slacks 0])}]
+  set hold [expr {min($hold, [lindex $slacks 1])}]
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "flat: FAIL $name"
   exit 1
