@@ -153,3 +153,44 @@ settled in the specification.
      - The marker replaces the pilot. The four symbols of every sync match are
        left out of the pilot scores and the error count.
      - +test=pilots
+
+Later changes found by the implementation add rows here.
+
+.. list-table:: Changes from implementation
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A CTRL write answered in its data phase makes ``ahb_hreadyout`` and
+       ``ahb_hresp`` follow ``ahb_hwdata[1:0]`` through gates. The path has
+       250 ps between the bus budgets, less the reference register's clock
+       derates, and the routed top missed its hold at SS and FF with no delay
+       that kept setup at SS.
+     - medium
+     - Every CTRL write takes one wait state, at whose end the slave takes the
+       command bits. Every bus output comes from a register.
+     - +test=registers, sign-off slack
+   * - I2
+     - A lane more than about 70 words ahead of the latest lane locks on its
+       second token before the latest lane's decision for the block of its
+       first. When that block starts a frame, the order loads with it and
+       ``fec_aligned`` rises over words that were shifted at the old offset.
+     - high
+     - A lane takes no part in the decision for the block of its first good
+       token after HUNT, and joins at the next one.
+     - +test=tokens
+   * - I3
+     - A switch to a new latest lane falls one word after the old
+       reference's frame start, and both come due on one clk_half edge. The
+       switch takes the edge's decision, and the frame start's word leaves
+       in the old order while ``fec_aligned`` is low.
+     - medium
+     - Open. A second decision beside the switch passes the bench but left
+       the top unroutable, so it was taken out; the miss stands in the
+       pending list.
+     - +test=lanes (seed 18 fails)

@@ -23,3 +23,11 @@ top_route_4,fau_top,detailed route (pin shorts),-,-,-,7,2797,-,-,top_route_4.rst
 top_route_5,fau_top,last repair,-10.3,-12.9,-10.9,4,0,-,-,top_route_4.rst
 top_route_6,fau_top,last repair,5.4,0.0,-14.0,9,0,6763,53360,top_route_4.rst
 top_route_7,fau_top,last repair,11.8,0.0,-19.7,0,0,6704,52333,top_route_4.rst
+lane_signoff_4,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_4.rst
+top_signoff_2,fau_top,sign-off,44.8,0.0,12.6,0,24267,6452,51488,top_signoff_2.rst
+top_grt_4,fau_top,global route (second tracker fix; congestion failed),-,-,-,-,-,-,-,top_route_8.rst
+top_grt_5,fau_top,global route (second tracker fix; congestion failed),-,-,-,-,-,-,-,top_route_8.rst
+top_place_5,fau_top,legal placement,-135.8,-828.1,30.5,-,-,5809,40949,top_route_8.rst
+top_route_8,fau_top,last repair,10.7,0.0,8.8,1,0,7020,56461,top_route_8.rst
+mutants_1,both,mutants,-,-,-,-,-,-,-,mutants_1.rst
+lane_signoff_5,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_5.rst

@@ -8,7 +8,7 @@ fau_lane,excepted_endpoints,0
 fau_lane,exceptions,0
 fau_lane,hold_slack_ns,0.013269
 fau_lane,period_ns,1
-fau_lane,power_mw,4.90123
+fau_lane,power_mw,4.90819
 fau_lane,setup_slack_ns,0.040705
 fau_lane,synth_cells,6893
 fau_lane,timed_endpoints,18998

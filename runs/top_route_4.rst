@@ -101,9 +101,10 @@ and output budgets 88 ps go at SS and 50 ps of hold margin are needed at FF:
 The path must thus take at least 58 ps at FF and at most 132 ps at SS, and
 the cells of this kit are 2.1 to 2.7 times slower at SS, so neither output
 has room for both. The last repair cannot pad hold without breaking setup.
-In shift mode the same hold check needed 122 ps at SS; the bus carries no
-transfer while the chains shift, and that port-to-port path is now a false
-path in shift mode, with its reason.
+In shift mode the same hold check needed 122 ps at SS. A false path for
+that port-to-port path in shift mode was tried, and withdrawn because it had
+no proof or assertion. The path was later taken out of the RTL, so that every
+bus output comes from a register (runs/top_signoff_2.rst).
 
 =============================================  ==============  ===============
 Figure                                         last layout     this layout
@@ -116,7 +117,7 @@ router violations                              0               0
 setup WNS, func, SS, flat                      +11.9 ps        +11.8 ps
 hold WNS, func, SS / FF, flat                  +35.4 / +6.8    -19.7 / -16.0
 hold WNS without the bus path, SS / FF         same            +35.9 / +14.5
-hold WNS, shift, SS / FF, flat                 +28.3 / +7.8    +13.0 / +0.4
+hold WNS, shift, SS / FF, flat (a)             +28.3 / +7.8    +13.0 / +0.4
 clk_core skew, SS / FF, flat                   62.3 / 47.3     65.5 / 44.7
 cells, taps and fill aside                     54,849          52,333
 cell area with taps                            6,880 um2       6,704 um2
@@ -124,6 +125,10 @@ utilization of the rows                        16.9%           16.4%
 SLVT share                                     3.8%            2.6%
 hold buffers                                   6,521           5,486
 =============================================  ==============  ===============
+
+(a) This layout's shift figures were taken with the withdrawn false path on
+the bus path, without which that path missed shift hold by about 122 ps at
+SS.
 
 The flat hold figures in functional mode are the bus path's; every other
 path meets. At the memories (routed, flow extraction, functional mode) the

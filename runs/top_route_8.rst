@@ -1,0 +1,96 @@
+Top: grid vias, advance control in the control band, and the tracker fixes
+==========================================================================
+
+The top was rebuilt four times from synthesis in this round. The RTL took
+the bus slave's registered response and the tracker's fix for a lane that
+locked on the block of its first token (design review I2). The layout took
+a grid whose via stacks keep to the deck's M6, M7 and V6 rules (run
+top_signoff_2 found 24,267 markers there), the advance control's registers
+in the control band, and the removal of the placement box, pins and hook of
+the bus path that no longer exists.
+
+Placement
+---------
+
+At legal placement, with ideal clocks and before the repairs that follow
+the clock tree, functional mode at SS has 135.8 ps of setup short (total
+828.1 ps), on paths from the partitions' push pins to the advance
+control's agreement registers and into the statistics' clk_core holding
+registers; shift mode has none. Hold is +30.5 ps. The placed top has 40,949
+cells, taps and fill aside (make top-timing).
+
+Global routing
+--------------
+
+With the grid's new vias, the first global route left 1 to 4 tracks on
+single gcell edges at the north band's lower edge, where the band's routes
+leave it. A band a quarter deeper moved the spot to its new edge, so that
+change was dropped, and the first route may now leave 5 tracks. Detailed
+routing ends with no violation.
+
+A second RTL fix, for a frame start one word before a switch to a new
+latest lane (design review I3), passed the bench but could not be routed.
+Its tracker logic made timing-driven placement leave 38 to 59 ps of setup
+short (21 ps without it), and the repair before global routing then added
+about 12,000 buffers, against 7,785 without it:
+
+::
+
+  [INFO RSZ-0038] Inserted 11728 buffers in 10862 nets.
+  [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 678% near (100.3, 139.1) um.
+  [ERROR GRT-0232] Routing congestion too high.
+
+The spot is the 2 um strip between the partitions' east ends and the memory
+column at mid-height. Left free, the advance control's registers had sat in
+the channel between lanes 3 and 4 there; they now stand in the control band,
+which cleared the channel but not the overflow. Neither a reworked crossbar
+load nor the tracker's whole fan-in cone in the control band made that
+version routable, and the fix was taken out (pending list).
+
+Last repair and flat timing
+---------------------------
+
+With the last repair aiming at 10 ps of hold, the flat timing found the
+outputs 1.0 ps short of hold in shift mode at FF: across the hierarchy the
+mean-arrival reference register of scan_clk lies 12.5 ps later than in the
+top's own view. The repair now aims at 20 ps and adds 4,104 cells.
+
+::
+
+  eco: after func_slow setup 10.0 ps, hold 40.0 ps
+  eco: after func_fast setup 221.3 ps, hold 19.0 ps
+  eco: after shift_slow setup 4258.7 ps, hold 40.0 ps
+  eco: after shift_fast setup 4631.6 ps, hold 19.0 ps
+
+The project's own checks on the final layout (make check-top-flat
+check-top-clocks check-top-cells check-channels check-top-scan):
+
+=============================================  =====================================
+Figure                                         Value
+=============================================  =====================================
+flat setup / hold, func, SS                    +10.7 ps / +40.0 ps
+flat setup / hold, func, FF                    +224.3 ps / +8.8 ps
+flat hold, shift, SS / FF                      +40.0 ps / +8.8 ps
+memory inputs, setup SS / hold SS / hold FF    +257.8 / +155.2 / +48.6 ps
+read-data registers, setup SS / hold SS / FF   +539.3 / +40.0 / +90.9 ps
+clk_core insertion, SS                         504.0 to 605.4 ps (limit 600), missed
+clk_core skew, SS / FF                         101.4 ps (limit 100), missed / 72.9 ps
+clk_half, clk_qtr insertion, SS                517 to 593 ps, 526 to 548 ps
+clk_half, clk_qtr against clk_core, SS         53.3 ps, 55.1 ps (limit 100)
+cells, taps and fill aside                     56,461
+hold buffers, on memory inputs                 7,642, 1,213
+SLVT share                                     5.6%
+utilization of the rows                        17.2%
+widest channel                                 8.1 um
+scan shift                                     20 chains, 28,632 flops
+global route, first route / guides             1 / 15 tracks
+router violations                              0
+=============================================  =====================================
+
+The clk_core miss lies in one branch: the 32 latest registers, window
+capture registers and a few of the advance control's, hang on two BUFx8
+leaves (``clkbuf_leaf_142`` and ``clkbuf_leaf_144``) under one parent and
+arrive at 602 to 605 ps, 50 ps after the bulk of the tree (520 to 560 ps).
+Before the advance control moved into the control band the insertion was
+422 to 484 ps (run top_signoff_2); the tree's target rose from 499 to 529 ps
+with this layout. It is listed as a miss and not yet repaired.

@@ -9,79 +9,137 @@ core cycle. It is built in ASAP7 at a 1.0 GHz core clock as eight copies of
 one hardened lane partition (`fau_lane`) and a top (`fau_top`) with sixteen
 128x64 register-file macros.
 
-<img src="doc/images/fau_top_placed.png" alt="fau_top after global placement" width="320">
+<img src="doc/images/fau_top_routed.png" alt="fau_top routed" width="320">
 
 The design is specified in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the plan review with its covering tests in
 `doc/design_review.rst`. The tools and the step each one runs are listed in
-`tools/README.rst`. Run records are in `runs/`.
+`tools/README.rst`. Run records are in `runs/`, with one line per run in
+`runs/runs.csv`.
 
 ## Status
 
-Not signed off. At this commit both levels are implemented at full size.
-The partition `fau_lane` (EF_DEPTH 12) is routed to GDS, and its whole
-sign-off run (`lane_signoff_3`) ends OPEN with only mutants pending. That run
-used the testbench of its time. The top `fau_top` is placed, its clock trunk
-is built and it is routed. Its own timing reports after routing give setup
-+32.6 ps at SS and hold +14.1 ps at FF. Those reports rest on the RTL before
-the last tracker change (lock-loss counting), so the top's layout is older
-than its RTL. No whole sign-off run of the top has been made yet.
+Not signed off. Both levels are routed to GDS at full size and have been
+through whole sign-off runs; the verdicts are OPEN, on one open functional
+fault and the checks that it stops, and are listed in `signoff/pending`.
 
-Eight of the twelve testbench runs pass. The four that fail (`latest`,
-`lanes`, `resets`, `registers`) stand in `signoff/pending` with their cause,
-so CI reports the bench as open. Mutants and coverage are not in CI yet,
-because the bench does not pass as a whole. RTL freeze has not been declared.
+- `fau_lane` (EF_DEPTH 12): its layout signed off with SIGNOFF PASS in run
+  `lane_signoff_4`. Run `lane_signoff_5`, on the RTL of this commit, is
+  SIGNOFF OPEN with 22 checks passed; open: bench, coverage, mutants and gatesim, all on the open fault below.
+- `fau_top`: routed with no router violation. Run `top_signoff_3` is
+  TOP_VERDICT.
+- Open: the tracker fault of design review I3 (bench run `lanes`, seed 18),
+  and with it coverage, mutants and gate-level simulation at both levels and
+  the top's levels check. The top's clk_core tree misses the insertion
+  target by 5.4 ps and the skew target by 1.3 ps at SS (own flat check).
+
+## RTL freeze
+
+The RTL is frozen at this commit. From here on an RTL change needs a reason
+from a sign-off report, the design review or a failing test. The partitions at
+58% utilization and the floorplan give a die of 237.6 um by 297.0 um
+(70,567 um2), 5:4 and taller than wide.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 64 symbols per cycle | 64 | bench `+test=workload` |
-| latency of a block's latest lane | at most 11 cycles | 10 at the latest copy, 11 one cycle ahead (largest 11) | every bench run |
-| partition cells | about 19,000 (plan estimate) | 6,893 at synthesis, 9,297 routed | `lane_ef12`, `lane_route_1` |
-| top cells | about 19,000 plus hold buffers | 24,288 at synthesis, 41,508 placed | `top_place_3` |
-| partition setup at SS, func | 0 ps or more | +40.7 ps | `lane_signoff_3` |
-| partition hold at FF, func | 0 ps or more | +13.3 ps | `lane_signoff_3` |
-| top setup at SS, func (own report, routed) | 0 ps or more | +32.6 ps | top route, unrecorded in sign-off |
-| top hold at FF, func (own report, routed) | 0 ps or more | +14.1 ps | top route, unrecorded in sign-off |
-| clk_core insertion, partition | at most 600 ps | 208 ps at SS, 109 ps at FF | `lane_signoff_3` (own check) |
-| clk_half insertion, partition | at most 700 ps | 209 ps at SS, 118 ps at FF | `lane_signoff_3` (own check) |
-| skew per domain, partition | at most 100 ps | 29.7 ps clk_core, 1.0 ps clk_half | `lane_signoff_3` (own check) |
-| clk_half against clk_core, partition | at most 100 ps | 21.0 ps | `lane_signoff_3` (own check) |
-| static IR drop, partition | at most 1.0% | 0.28% | `lane_signoff_3` |
-| SLVT share, partition | at most 35% | 0.02% | `lane_signoff_3` (own check) |
+| latency of a block's latest lane | at most 11 cycles, the same in every lock state | 11 at most, 10 at the latest copy | every bench run |
+| bench | every run passes | 16 of 17 items (`lanes`, seed 18, fails) | `top_signoff_3` |
+| line and branch coverage | at least 90% | partition 100% / 100%, top 99.3% / 98.5% (with every run passing) | `lane_signoff_4`, `top_signoff_2` |
+| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 96.7% (100%) with every run passing | `mutants_1` |
+| partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 routed | `lane_ef_depth`, `lane_signoff_4` |
+| top cells | about 19,000 plus hold buffers | 24,278 after synthesis (`top_signoff_2`); 56,461 routed, of which 7,642 hold buffers, 1,213 of them on memory inputs | `top_route_8` |
+| partition setup / hold, func | 0 ps or more | +40.7 ps SS / +13.3 ps FF | `lane_signoff_4` |
+| top setup / hold, func | 0 ps or more | TOP_FUNC_SLACK | `top_signoff_3` |
+| top setup / hold, shift | 0 ps or more | TOP_SHIFT_SLACK | `top_signoff_3` |
+| flat setup / hold across the hierarchy, func | 0 ps or more | +10.7 ps SS / +8.8 ps FF | `top_route_8` (own check) |
+| flat hold across the hierarchy, shift | 0 ps or more | +40.0 ps SS / +8.8 ps FF | `top_route_8` (own check) |
+| clk_core insertion, flat | at most 600 ps | 504 to 605.4 ps SS, 289 to 361 ps FF | `top_route_8` (own check, missed) |
+| clk_half / clk_qtr insertion, flat | at most 700 ps | 593 / 548 ps SS | `top_route_8` (own check) |
+| skew per domain, flat | at most 100 ps | clk_core 101.4 ps SS (missed), 72.9 ps FF; clk_half 76.2 ps; clk_qtr 21.4 ps | `top_route_8` (own check) |
+| divided clocks against clk_core | within 100 ps | 53.3 ps clk_half, 55.1 ps clk_qtr | `top_route_8` (own check) |
+| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top TOP_SLEW | `lane_signoff_4`, `top_signoff_3` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top TOP_IR | `lane_signoff_4`, `top_signoff_3` |
+| SLVT share | at most 35% | partition 0.02%, top 5.6% | `lane_signoff_3`, `top_route_8` (own checks) |
 | partition utilization at the floorplan | 58% | 58.5% | `lane_place_1` |
-| channels between partitions | at most 12 um | 8.1 um by plan | `top_place_3` |
-| outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_place_3` |
-| top IR drop, top flat timing, top clocks | as the limits give | not measured yet | |
+| channels between partitions | at most 12 um | 8.1 um | `top_route_8` (own check) |
+| outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_signoff_2` |
+| R8: memory pins at SS and FF | setup and hold met | inputs: setup +257.8 ps SS, hold +155.2 ps SS / +48.6 ps FF; registers behind the read data: setup +539.3 ps SS, hold +40.0 ps SS / +90.9 ps FF | `top_route_8` (own flat check) |
 
-The partition's figures come from its RTL as committed in 225dbfe, which is
-unchanged at d4723f2. The top's routed figures come from the RTL of ee1b53d,
-before the lock-loss change of d4723f2. The bench figures are from d4723f2.
-Figures of the top are estimates where they rest on the SRAM's single typical
-Liberty view, which carries a 10% derate.
+The figures name the run records in `runs/`. The partition's layout and RTL
+are those of `lane_signoff_4`; the top's come from this commit.
+
+Figures of the top rest in part on the SRAM's single typical Liberty view,
+which carries a 10% derate, so they are estimates there.
+
+## Known weaknesses
+
+- The bench run `lanes` (seed 18) fails on a fault of the tracker: when a
+  switch to a new latest lane falls one word after the old reference's frame
+  start, both come due on one clk_half edge, the switch takes the decision,
+  and the frame start's word leaves in the old order while `fec_aligned` is
+  low. The same fault fails `latency` at seed 14. A fix that takes both
+  decisions passes the bench but left the top unroutable and was taken out
+  (design review I3). While this run fails, the sign-off command cannot
+  finish coverage, mutants and gate-level simulation, which therefore stand
+  in the pending list with the figures they gave when every run passed.
+- Four mutants of the partition survive with reasons: the FIFO's
+  `head_valid` stuck at 1 and the shifter's `held_valid` never flushed change
+  only words that are never read while a lane is absent (visible at the
+  partition's `sym_data` port, which only a bench of the partition alone
+  could observe), and `desc_count` loaded on every clk_half edge differs only
+  while `desc_valid` is low, where the interface leaves it free. One top
+  mutant survives: the saturation value of the window's owed repeats (127)
+  is reached only by two later moves of the latest lane with lanes more than
+  125 words apart; the specification gives no cap for that case, and the
+  RTL caps the owed repeats at 127.
+- The four-state reset check runs the RTL, whose X-optimism can hide an
+  unknown (an unknown LANE_ENABLE did not reach `fec_valid` in that
+  simulation); the gate-level runs of the sign-off command start from
+  random and all-ones states instead.
+- The deck checks a fifth of the die's 10 um windows in each run, so a
+  passing drc covers that sample.
+- The SRAM's timing and power come from its single typical view with a 10%
+  derate, so the top's figures around it are estimates.
 
 ## Building and checking
 
-The test command is `bash .ci/run`, which runs `make ci`: the testbench,
-lock and design checks on the sources (`signoff run --only
-lock,design,bench,mutants`), the partition's flow through global placement
-with its equivalence proof, early sign-off and floorplan, supply, macro and
-scan-chain checks, and the top's early sign-off on its synthesized netlist.
+The test command is `bash .ci/run`, which runs `make ci` in about 15 minutes
+on 12 cores: the four-state reset check and its failing case, the lock,
+design, bench, coverage and mutant checks of both levels (`signoff run
+--only lock,design,bench,coverage,mutants`), the partition's flow through
+global placement with its equivalence proof, early sign-off and floorplan,
+supply, macro and scan-chain checks, and the top's early sign-off on its
+synthesized netlist.
 
 | target | what it does |
 |---|---|
 | `make ci` | the checks above |
+| `make signoff` | both levels from a clean checkout to GDS, the project's own checks, and the whole sign-off of the partition and then of the top |
 | `make lane-signoff` | the partition to GDS, its own clock, cell and scan checks, and its whole sign-off |
-| `make top-place top-early` | the top through global placement and its early sign-off |
+| `make top-signoff` | the top to GDS, flat timing and clocks across the hierarchy, cell share, utilization, channels, scan shift, and its whole sign-off |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, and the SDC of both modes |
+| `make check-reset` | the short four-state simulation: no control output unknown after both resets |
 
 `build/` holds every result. Point it at a folder outside the checkout
 (`ln -s /var/cache/fau/build build`) before the first run; `make` rebuilds
-each stage when the content of its inputs changes.
+each stage when the content of its inputs changes. `THREADS` (default 8) pins
+the thread count of every layout stage, so that a run repeats exactly.
+
+The sign-off command's checks are not repeated by the project. The project's
+own scripts cover what it does not measure: scan shift through every chain of
+the routed netlists (`scripts/scan_shift.py`), flat timing and clock figures
+across the hierarchy (`scripts/flat_timing.tcl`, `scripts/flat_clocks.tcl`),
+the SLVT share and utilization (`scripts/check_cells.py`), channels
+(`scripts/check_channels.py`) and the hold buffers on the memory inputs
+(`scripts/count_hold_buffers.py`). Each check is seen to fail on a bad input
+by its `-fails` target.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which judges every level,
-and the synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, together with OpenROAD-flow-scripts and the ASAP7 kit in
-`$FLOW_HOME`, OpenROAD, Yosys, Verilator and ImageMagick.
+The project needs the sign-off command `signoff` (version 1.6d), which judges
+every level, and the synthesis, place-and-route, simulation and equivalence
+tools named in `tools/README.rst`, together with OpenROAD-flow-scripts and
+the ASAP7 kit in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and ImageMagick.
