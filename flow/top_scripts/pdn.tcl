@@ -97,5 +97,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_1
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.6
 add_pdn_stripe -grid memories -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.08 0.08} -dont_use_vias {.*widePWR.*}
+# at an 80 nm pitch three cuts make 192 nm pads, an even multiple of the
+# M6 and M7 minimum width, which the deck forbids
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.084 0.084} -dont_use_vias {.*widePWR.*}
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch {0.114 0.114}
