@@ -29,5 +29,8 @@ top_grt_4,fau_top,global route (second tracker fix; congestion failed),-,-,-,-,-
 top_grt_5,fau_top,global route (second tracker fix; congestion failed),-,-,-,-,-,-,-,top_route_8.rst
 top_place_5,fau_top,legal placement,-135.8,-828.1,30.5,-,-,5809,40949,top_route_8.rst
 top_route_8,fau_top,last repair,10.7,0.0,8.8,1,0,7020,56461,top_route_8.rst
+top_signoff_3,fau_top,sign-off,13.4,0.0,18.5,1,664,6764,-,top_signoff_3.rst
+top_route_9,fau_top,last repair,27.3,0.0,13.4,0,0,7008,55416,top_route_8.rst
 mutants_1,both,mutants,-,-,-,-,-,-,-,mutants_1.rst
 lane_signoff_5,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_5.rst
+top_signoff_4,fau_top,sign-off,36.1,0.0,18.2,0,0,6752,55416,top_signoff_4.rst

@@ -62,35 +62,46 @@ top's own view. The repair now aims at 20 ps and adds 4,104 cells.
   eco: after shift_slow setup 4258.7 ps, hold 40.0 ps
   eco: after shift_fast setup 4631.6 ps, hold 19.0 ps
 
-The project's own checks on the final layout (make check-top-flat
-check-top-clocks check-top-cells check-channels check-top-scan):
+Memory vias
+-----------
+
+Sign-off's drc on that layout (run top_signoff_3) found 664 M7 pads of
+192 nm on the memories' M5 to M8 stacks: three cuts at an 80 nm pitch, an
+even multiple of the minimum width, which the deck forbids. Those stacks now
+take an 84 nm pitch (200 nm). With the new grid the whole flow ran again;
+the first global route left no overflow.
+
+The project's own checks on the final layout (make top-signoff, which runs
+check-top-flat, check-top-clocks, check-top-cells, check-channels and
+check-top-scan before the sign-off command):
 
 =============================================  =====================================
 Figure                                         Value
 =============================================  =====================================
-flat setup / hold, func, SS                    +10.7 ps / +40.0 ps
-flat setup / hold, func, FF                    +224.3 ps / +8.8 ps
-flat hold, shift, SS / FF                      +40.0 ps / +8.8 ps
-memory inputs, setup SS / hold SS / hold FF    +257.8 / +155.2 / +48.6 ps
-read-data registers, setup SS / hold SS / FF   +539.3 / +40.0 / +90.9 ps
-clk_core insertion, SS                         504.0 to 605.4 ps (limit 600), missed
-clk_core skew, SS / FF                         101.4 ps (limit 100), missed / 72.9 ps
-clk_half, clk_qtr insertion, SS                517 to 593 ps, 526 to 548 ps
-clk_half, clk_qtr against clk_core, SS         53.3 ps, 55.1 ps (limit 100)
-cells, taps and fill aside                     56,461
-hold buffers, on memory inputs                 7,642, 1,213
-SLVT share                                     5.6%
+flat setup / hold, func, SS                    +27.3 ps / +37.8 ps
+flat setup / hold, func, FF                    +226.6 ps / +13.4 ps
+flat hold, shift, SS / FF                      +38.9 ps / +13.4 ps
+memory inputs, setup SS / hold SS / hold FF    +95.3 / +138.7 / +39.8 ps
+read-data registers, setup SS / hold SS / FF   +650.1 / +55.9 / +104.0 ps
+clk_core insertion, SS / FF                    510.3 to 580.9 ps / 293.9 to 341.3 ps (limit 600)
+clk_core skew, SS / FF                         70.7 ps / 47.3 ps (limit 100)
+clk_half, clk_qtr insertion, SS                530 to 562 ps, 504 to 537 ps (limit 700)
+clk_half, clk_qtr skew, SS                     31.9 ps, 33.5 ps
+clk_half, clk_qtr against clk_core, SS         42.3 ps, 46.4 ps (limit 100)
+cells, taps and fill aside                     55,416
+hold buffers, on memory inputs                 7,749, 1,505
+SLVT share                                     5.7%
 utilization of the rows                        17.2%
 widest channel                                 8.1 um
 scan shift                                     20 chains, 28,632 flops
-global route, first route / guides             1 / 15 tracks
+global route, first route / guides             0 / 23 tracks
 router violations                              0
 =============================================  =====================================
 
-The clk_core miss lies in one branch: the 32 latest registers, window
-capture registers and a few of the advance control's, hang on two BUFx8
-leaves (``clkbuf_leaf_142`` and ``clkbuf_leaf_144``) under one parent and
-arrive at 602 to 605 ps, 50 ps after the bulk of the tree (520 to 560 ps).
-Before the advance control moved into the control band the insertion was
-422 to 484 ps (run top_signoff_2); the tree's target rose from 499 to 529 ps
-with this layout. It is listed as a miss and not yet repaired.
+The layout before the memory vias changed (the one that run top_signoff_3
+signed) had missed the clk_core targets by 5.4 ps of insertion and 1.3 ps
+of skew at SS, on two leaves of one branch that served window capture
+registers and a few advance control registers; that tree came out 50 ps
+later than its neighbours. The rebuilt tree meets both targets. Its
+placement was not timed again; the figures of the placement section are
+those of the layout before.

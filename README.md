@@ -26,12 +26,12 @@ fault and the checks that it stops, and are listed in `signoff/pending`.
 - `fau_lane` (EF_DEPTH 12): its layout signed off with SIGNOFF PASS in run
   `lane_signoff_4`. Run `lane_signoff_5`, on the RTL of this commit, is
   SIGNOFF OPEN with 22 checks passed; open: bench, coverage, mutants and gatesim, all on the open fault below.
-- `fau_top`: routed with no router violation. Run `top_signoff_3` is
-  TOP_VERDICT.
+- `fau_top`: routed with no router violation. Run `top_signoff_4` is
+  SIGNOFF OPEN with 24 checks passed, drc and lvs among them; open: bench, coverage, mutants, gatesim and levels, all on the open fault below.
 - Open: the tracker fault of design review I3 (bench run `lanes`, seed 18),
   and with it coverage, mutants and gate-level simulation at both levels and
-  the top's levels check. The top's clk_core tree misses the insertion
-  target by 5.4 ps and the skew target by 1.3 ps at SS (own flat check).
+  the top's levels check. The project's own checks pass on the final
+  layout.
 
 ## RTL freeze
 
@@ -46,27 +46,27 @@ from a sign-off report, the design review or a failing test. The partitions at
 |---|---|---|---|
 | throughput | 64 symbols per cycle | 64 | bench `+test=workload` |
 | latency of a block's latest lane | at most 11 cycles, the same in every lock state | 11 at most, 10 at the latest copy | every bench run |
-| bench | every run passes | 16 of 17 items (`lanes`, seed 18, fails) | `top_signoff_3` |
+| bench | every run passes | 16 of 17 items (`lanes`, seed 18, fails) | `top_signoff_4` |
 | line and branch coverage | at least 90% | partition 100% / 100%, top 99.3% / 98.5% (with every run passing) | `lane_signoff_4`, `top_signoff_2` |
 | mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 96.7% (100%) with every run passing | `mutants_1` |
 | partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 routed | `lane_ef_depth`, `lane_signoff_4` |
-| top cells | about 19,000 plus hold buffers | 24,278 after synthesis (`top_signoff_2`); 56,461 routed, of which 7,642 hold buffers, 1,213 of them on memory inputs | `top_route_8` |
+| top cells | about 19,000 plus hold buffers | 24,278 after synthesis (`top_signoff_2`); 55,416 routed, of which 7,749 hold buffers, 1,505 of them on memory inputs | `top_route_9` |
 | partition setup / hold, func | 0 ps or more | +40.7 ps SS / +13.3 ps FF | `lane_signoff_4` |
-| top setup / hold, func | 0 ps or more | TOP_FUNC_SLACK | `top_signoff_3` |
-| top setup / hold, shift | 0 ps or more | TOP_SHIFT_SLACK | `top_signoff_3` |
-| flat setup / hold across the hierarchy, func | 0 ps or more | +10.7 ps SS / +8.8 ps FF | `top_route_8` (own check) |
-| flat hold across the hierarchy, shift | 0 ps or more | +40.0 ps SS / +8.8 ps FF | `top_route_8` (own check) |
-| clk_core insertion, flat | at most 600 ps | 504 to 605.4 ps SS, 289 to 361 ps FF | `top_route_8` (own check, missed) |
-| clk_half / clk_qtr insertion, flat | at most 700 ps | 593 / 548 ps SS | `top_route_8` (own check) |
-| skew per domain, flat | at most 100 ps | clk_core 101.4 ps SS (missed), 72.9 ps FF; clk_half 76.2 ps; clk_qtr 21.4 ps | `top_route_8` (own check) |
-| divided clocks against clk_core | within 100 ps | 53.3 ps clk_half, 55.1 ps clk_qtr | `top_route_8` (own check) |
-| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top TOP_SLEW | `lane_signoff_4`, `top_signoff_3` |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top TOP_IR | `lane_signoff_4`, `top_signoff_3` |
-| SLVT share | at most 35% | partition 0.02%, top 5.6% | `lane_signoff_3`, `top_route_8` (own checks) |
+| top setup / hold, func | 0 ps or more | +36.1 ps SS / +18.2 ps FF | `top_signoff_4` |
+| top setup / hold, shift | 0 ps or more | +4,225 ps SS / +18.2 ps FF | `top_signoff_4` |
+| flat setup / hold across the hierarchy, func | 0 ps or more | +27.3 ps SS / +13.4 ps FF | `top_route_9` (own check) |
+| flat hold across the hierarchy, shift | 0 ps or more | +38.9 ps SS / +13.4 ps FF | `top_route_9` (own check) |
+| clk_core insertion, flat | at most 600 ps | 510 to 581 ps SS, 294 to 341 ps FF | `top_route_9` (own check) |
+| clk_half / clk_qtr insertion, flat | at most 700 ps | 562 / 537 ps SS | `top_route_9` (own check) |
+| skew per domain, flat | at most 100 ps | clk_core 70.7 ps SS, 47.3 ps FF; clk_half 31.9 ps; clk_qtr 33.5 ps | `top_route_9` (own check) |
+| divided clocks against clk_core | within 100 ps | 42.3 ps clk_half, 46.4 ps clk_qtr | `top_route_9` (own check) |
+| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top 38.8 ps | `lane_signoff_4`, `top_signoff_4` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top 1.36% VDD, 1.27% VSS | `lane_signoff_4`, `top_signoff_4` |
+| SLVT share | at most 35% | partition 0.02%, top 5.7% | `lane_signoff_3`, `top_route_9` (own checks) |
 | partition utilization at the floorplan | 58% | 58.5% | `lane_place_1` |
-| channels between partitions | at most 12 um | 8.1 um | `top_route_8` (own check) |
+| channels between partitions | at most 12 um | 8.1 um | `top_route_9` (own check) |
 | outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_signoff_2` |
-| R8: memory pins at SS and FF | setup and hold met | inputs: setup +257.8 ps SS, hold +155.2 ps SS / +48.6 ps FF; registers behind the read data: setup +539.3 ps SS, hold +40.0 ps SS / +90.9 ps FF | `top_route_8` (own flat check) |
+| R8: memory pins at SS and FF | setup and hold met | inputs: setup +95.3 ps SS, hold +138.7 ps SS / +39.8 ps FF; registers behind the read data: setup +650.1 ps SS, hold +55.9 ps SS / +104.0 ps FF | `top_route_9` (own flat check) |
 
 The figures name the run records in `runs/`. The partition's layout and RTL
 are those of `lane_signoff_4`; the top's come from this commit.
@@ -106,8 +106,8 @@ which carries a 10% derate, so they are estimates there.
 
 ## Building and checking
 
-The test command is `bash .ci/run`, which runs `make ci` in about 15 minutes
-on 12 cores: the four-state reset check and its failing case, the lock,
+The test command is `bash .ci/run`, which runs `make ci` in about 22 minutes
+(a fresh clone of commit 1215dd9): the four-state reset check and its failing case, the lock,
 design, bench, coverage and mutant checks of both levels (`signoff run
 --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement with its equivalence proof, early sign-off and floorplan,
