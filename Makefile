@@ -334,14 +334,11 @@ $(TOP)/cts.$(TOP_CTS_KEY): $(TOP)/place.$(TOP_PLACE_KEY)
 
 # global routes with repair, judged before detailed routing: overflow, and
 # setup and hold in both modes at SS and FF
-# The first route may leave a few tracks on single gcell edges: the last
-# layouts left 1 to 4 at the north band's lower edge, where the band's routes
-# leave it, and that spot moved with the edge when the band was made deeper.
-# More points to a real shortage and stops the run. The buffers of the
-# repairs and of clock matching that follow are routed incrementally, which
-# left 2 to 30 tracks on single gcell edges from run to run; detailed routing
-# clears those, and its own stage fails on any violation that it leaves.
-TOP_FIRST_ROUTE_OVERFLOW := 5
+# The first route must end with no overflow. The buffers of the repairs and
+# of clock matching that follow are routed incrementally, which left 2 to 30
+# tracks on single gcell edges from run to run; detailed routing clears those,
+# and its own stage fails on any violation that it leaves.
+TOP_FIRST_ROUTE_OVERFLOW := 0
 
 $(TOP)/grt.$(TOP_GRT_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS)
 $(TOP)/grt.$(TOP_GRT_KEY): $(TOP)/cts.$(TOP_CTS_KEY)
@@ -510,8 +507,9 @@ TOP_OWN_CHECKS := check-top-flat check-top-clocks check-top-cells check-channels
 top-signoff: top-gds
 	status=0; \
 	for check in $(TOP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 || status=1; \
-	tail -n 1 $(TOP)/signoff.log; exit $$status
+	echo $$status > $(TOP)/own_checks.status
+	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
+	  status=$$?; tail -n 1 $(TOP)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(TOP)/own_checks.status)" = 0 ]
 
 # both levels from a clean checkout to GDS, then the sign-off command on the
 # partition and on the top, each with the project's own checks; the top's

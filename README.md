@@ -135,8 +135,8 @@ the routed netlists (`scripts/scan_shift.py`), flat timing and clock figures
 across the hierarchy (`scripts/flat_timing.tcl`, `scripts/flat_clocks.tcl`),
 the SLVT share and utilization (`scripts/check_cells.py`), channels
 (`scripts/check_channels.py`) and the hold buffers on the memory inputs
-(`scripts/count_hold_buffers.py`). Each check is seen to fail on a bad input
-by its `-fails` target.
+(`scripts/count_hold_buffers.py`, a count with no limit). Each check
+with a limit is seen to fail on a bad input by its `-fails` target.
 
 ## Tools
 
