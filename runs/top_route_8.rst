@@ -25,8 +25,9 @@ Global routing
 With the grid's new vias, the first global route left 1 to 4 tracks on
 single gcell edges at the north band's lower edge, where the band's routes
 leave it. A band a quarter deeper moved the spot to its new edge, so that
-change was dropped, and the first route may now leave 5 tracks. Detailed
-routing ends with no violation.
+change was dropped, and for those runs the gate let the first route leave
+up to 5 tracks. Detailed routing ended with no violation. The final layout
+(memory vias below) leaves none, and the gate asks for none again.
 
 A second RTL fix, for a frame start one word before a switch to a new
 latest lane (design review I3), passed the bench but could not be routed.

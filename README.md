@@ -68,8 +68,11 @@ from a sign-off report, the design review or a failing test. The partitions at
 | outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_signoff_2` |
 | R8: memory pins at SS and FF | setup and hold met | inputs: setup +95.3 ps SS, hold +138.7 ps SS / +39.8 ps FF; registers behind the read data: setup +650.1 ps SS, hold +55.9 ps SS / +104.0 ps FF | `top_route_9` (own flat check) |
 
-The figures name the run records in `runs/`. The partition's layout and RTL
-are those of `lane_signoff_4`; the top's come from this commit.
+The figures name the run records in `runs/`. The partition's layout is
+that of `lane_signoff_4` (RTL of 06f641c, unchanged in the partition since);
+the partition's run on this RTL is `lane_signoff_5`. The top's layout figures
+come from the layout built at commit c5cf806, whose RTL and flow this commit
+keeps; its bench figures come from the RTL of this commit.
 
 Figures of the top rest in part on the SRAM's single typical Liberty view,
 which carries a 10% derate, so they are estimates there.
