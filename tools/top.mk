@@ -33,7 +33,7 @@ TOP_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(LANE_VIEWS)/fau_lane.lef
 
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) tools/top_synth.tcl tools/top.mk $(TOP_FUNC_SDC) $(LANE_VIEWS)/fau_lane_slow.lib,)
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_CONFIG) $(addprefix $(TOP_FLOW_SCRIPTS)/,outline.tcl floorplan.tcl plan.tcl pdn.tcl \
-  flow_constraints.tcl open_gates.tcl) flow/scripts/scan_swap.tcl,$(TOP_SYNTH_KEY))
+  flow_constraints.tcl open_gates.tcl) flow/scripts/scan_swap.tcl tools/top_floorplan.tcl,$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
 
 top-synth: $(TOP_SYNTH)/done.$(TOP_SYNTH_KEY)
