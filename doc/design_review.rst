@@ -190,7 +190,12 @@ Later changes found by the implementation add rows here.
        switch takes the edge's decision, and the frame start's word leaves
        in the old order while ``fec_aligned`` is low.
      - medium
-     - Open. A second decision beside the switch passes the bench but left
-       the top unroutable, so it was taken out; the miss stands in the
-       pending list.
-     - +test=lanes (seed 18 fails)
+     - The tracker takes the frame start's decision beside the switch's,
+       from a second claim lookup in each lane, and the crossbar loads that
+       order with the word before the switch's block; it never raises
+       ``fec_aligned``. The first attempt left the top unroutable because the
+       router's repair buffered nets into and over the partitions against
+       crosstalk noise (no limit asks for it); with that repair off the top
+       routes with no violation.
+     - +test=lanes (seed 18); +test=latency and +test=lanes pass at seeds 1
+       to 60 outside the bench's own draw

@@ -543,6 +543,12 @@ and ``fec_valid`` is low for them. ``fec_aligned`` is low from the change until
 a frame start, after the switch, whose order is known. Lanes that are not in
 the order follow their skews at once.
 
+A frame start of the old latest lane can fall one word before the new latest
+lane's block start, so that both come due on one clk_half edge. The frame
+start then keeps its own decision beside the switch's: its order loads with
+its first word as above, and ``fec_aligned`` stays low, as the switch holds
+it.
+
 Crossbar and outputs
 --------------------
 

@@ -10,6 +10,11 @@ module fau_crossbar
   input  logic                                  event_good,
   input  logic                                  event_tokenless,
   input  logic [LANES-1:0][LANES-1:0]           event_select,
+  input  logic                                  event_lead,
+  input  logic                                  event_lead_frame,
+  input  logic                                  event_lead_known,
+  input  logic                                  event_lead_tokenless,
+  input  logic [LANES-1:0][LANES-1:0]           event_lead_select,
   input  logic [LANES-1:0]                      lane_locked,
   input  logic [LANES-1:0]                      lane_present,
   input  logic                                  switch_done,
@@ -40,6 +45,14 @@ module fau_crossbar
   logic pending_tokenless;
   logic [LANES-1:0][LANES-1:0] pending_select;
   logic load;
+  logic lead_pending;
+  logic [COUNT_WIDTH-1:0] lead_count;
+  logic lead_frame;
+  logic lead_known;
+  logic lead_tokenless;
+  logic [LANES-1:0][LANES-1:0] lead_select;
+  logic lead_load;
+  logic take_lead;
   logic take_order;
   logic [LANES-1:0] live;
   logic [LANES-1:0][LANES-1:0] select;
@@ -78,14 +91,43 @@ module fau_crossbar
     end
   end
 
+  // frame start one word ahead of the staged decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_pending <= 1'b0;
+      lead_count <= '0;
+      lead_frame <= 1'b0;
+      lead_known <= 1'b0;
+      lead_tokenless <= 1'b0;
+      lead_select <= '0;
+    end else if (fresh) begin
+      lead_pending <= event_lead;
+      lead_count <= event_count - 1'b1;
+      lead_frame <= event_lead_frame;
+      lead_known <= event_lead_known;
+      lead_tokenless <= event_lead_tokenless;
+      lead_select <= event_lead_select;
+    end else if (lead_load) begin
+      lead_pending <= 1'b0;
+    end
+  end
+
   // selects load with the block's first word into the read-data registers
   assign load = pending && capture_valid && capture_count == pending_count;
   assign take_order = load && pending_frame && pending_known;
+  assign lead_load = lead_pending && capture_valid && capture_count == lead_count;
+  assign take_lead = lead_load && lead_frame && lead_known;
   assign live = lane_locked & lane_present;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      select_next[k] = (take_order ? pending_select[k] : select[k]) & live;
+      if (take_order) begin
+        select_next[k] = pending_select[k] & live;
+      end else if (take_lead) begin
+        select_next[k] = lead_select[k] & live;
+      end else begin
+        select_next[k] = select[k] & live;
+      end
     end
   end
 
@@ -96,9 +138,11 @@ module fau_crossbar
       order_known <= 1'b0;
     end else begin
       select <= select_next;
-      data_frame <= load && pending_frame;
+      data_frame <= (load && pending_frame) || (lead_load && lead_frame);
       if (load && pending_frame) begin
         order_known <= pending_known;
+      end else if (lead_load && lead_frame) begin
+        order_known <= lead_known;
       end
     end
   end
@@ -112,6 +156,8 @@ module fau_crossbar
     end else if (load && pending_frame) begin
       aligned_ok <= pending_good && !capture_repeat;
     end else if (load && pending_tokenless) begin
+      aligned_ok <= 1'b0;
+    end else if (lead_load && (lead_frame || lead_tokenless)) begin
       aligned_ok <= 1'b0;
     end
   end

@@ -91,6 +91,11 @@ module fau_top
   logic event_good;
   logic event_tokenless;
   logic [LANES-1:0][LANES-1:0] event_select;
+  logic event_lead;
+  logic event_lead_frame;
+  logic event_lead_known;
+  logic event_lead_tokenless;
+  logic [LANES-1:0][LANES-1:0] event_lead_select;
 
   logic [COUNT_WIDTH-1:0] write_count_next;
   logic ram_write_enable;
@@ -448,7 +453,12 @@ module fau_top
     .event_known       (event_known),
     .event_good        (event_good),
     .event_tokenless   (event_tokenless),
-    .event_select      (event_select)
+    .event_select      (event_select),
+    .event_lead           (event_lead),
+    .event_lead_frame     (event_lead_frame),
+    .event_lead_known     (event_lead_known),
+    .event_lead_tokenless (event_lead_tokenless),
+    .event_lead_select    (event_lead_select)
   );
 
   // reorder window
@@ -657,6 +667,11 @@ module fau_top
     .event_good      (event_good),
     .event_tokenless (event_tokenless),
     .event_select    (event_select),
+    .event_lead           (event_lead),
+    .event_lead_frame     (event_lead_frame),
+    .event_lead_known     (event_lead_known),
+    .event_lead_tokenless (event_lead_tokenless),
+    .event_lead_select    (event_lead_select),
     .lane_locked     (locked),
     .lane_present    (present),
     .switch_done     (switch_done),

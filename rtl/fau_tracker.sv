@@ -33,7 +33,12 @@ module fau_tracker
   output logic                                  event_known,
   output logic                                  event_good,
   output logic                                  event_tokenless,
-  output logic [LANES-1:0][LANES-1:0]           event_select
+  output logic [LANES-1:0][LANES-1:0]           event_select,
+  output logic                                  event_lead,
+  output logic                                  event_lead_frame,
+  output logic                                  event_lead_known,
+  output logic                                  event_lead_tokenless,
+  output logic [LANES-1:0][LANES-1:0]           event_lead_select
 );
 
   localparam logic [COUNT_WIDTH-1:0] ARM_MARGIN = COUNT_WIDTH'(4);
@@ -47,6 +52,10 @@ module fau_tracker
   logic [LANES-1:0][LANE_WIDTH-1:0] claim_lane;
   logic [LANES-1:0] claim_first;
   logic [LANES-1:0] settled;
+  logic [LANES-1:0] lead_valid;
+  logic [LANES-1:0] lead_frame;
+  logic [LANES-1:0][LANE_WIDTH-1:0] lead_lane;
+  logic [LANES-1:0] lead_first;
 
   logic target_valid;
   logic [COUNT_WIDTH-1:0] target_origin;
@@ -78,6 +87,12 @@ module fau_tracker
   logic frame;
   logic tokenless;
   logic good;
+  logic [COUNT_WIDTH-1:0] switch_gap;
+  logic lead_fire;
+  logic [LANES-1:0] lead_candidate;
+  logic [LANES-1:0] lead_heard;
+  logic [LANES-1:0][LANES-1:0] lead_select;
+  logic lead_known;
 
   logic [COUNT_WIDTH-1:0] reference_distance;
   logic [COUNT_WIDTH-1:0] switch_distance;
@@ -104,6 +119,7 @@ module fau_tracker
       .lock_count       (cfg_lock_count),
       .unlock_misses    (cfg_unlock_misses),
       .event_seq        (event_seq),
+      .lead_seq         (reference_seq),
       .locked           (locked[i]),
       .origin           (origin[i]),
       .position         (position[i]),
@@ -113,7 +129,11 @@ module fau_tracker
       .claim_valid      (claim_valid[i]),
       .claim_frame      (claim_frame[i]),
       .claim_lane       (claim_lane[i]),
-      .claim_first      (claim_first[i])
+      .claim_first      (claim_first[i]),
+      .lead_valid       (lead_valid[i]),
+      .lead_frame       (lead_frame[i]),
+      .lead_lane        (lead_lane[i]),
+      .lead_first       (lead_first[i])
     );
   end
 
@@ -188,6 +208,39 @@ module fau_tracker
   assign frame = |(heard & claim_frame);
   assign tokenless = |candidate && heard == '0;
   assign good = known && (switch_fire || target_follow);
+
+  // frame start one word ahead of a switch
+  // Both fall on one clk_half edge, and the switch takes the main decision, so
+  // the reference's own frame start rides along for the word before it.
+  assign switch_gap = switch_count - reference_position;
+  assign lead_fire = switch_fire && trigger_due && reference_valid && switch_gap == COUNT_WIDTH'(1);
+  assign lead_candidate = commit_set & locked & ~lead_first;
+
+  fau_tracker_order u_lead_order (
+    .candidate   (lead_candidate),
+    .claim_valid (lead_valid),
+    .claim_lane  (lead_lane),
+    .select      (lead_select),
+    .known       (lead_known)
+  );
+
+  assign lead_heard = lead_candidate & lead_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_lead <= 1'b0;
+      event_lead_frame <= 1'b0;
+      event_lead_known <= 1'b0;
+      event_lead_tokenless <= 1'b0;
+      event_lead_select <= '0;
+    end else if (event_fire) begin
+      event_lead <= lead_fire;
+      event_lead_frame <= |(lead_heard & lead_frame);
+      event_lead_known <= lead_known;
+      event_lead_tokenless <= |lead_candidate && lead_heard == '0;
+      event_lead_select <= lead_select;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,6 +15,7 @@ module fau_tracker_lane
   input  logic [3:0]              lock_count,
   input  logic [3:0]              unlock_misses,
   input  logic [SEQ_WIDTH-1:0]    event_seq,
+  input  logic [SEQ_WIDTH-1:0]    lead_seq,
   output logic                    locked,
   output logic [COUNT_WIDTH-1:0]  origin,
   output logic [COUNT_WIDTH-1:0]  position,
@@ -24,7 +25,11 @@ module fau_tracker_lane
   output logic                    claim_valid,
   output logic                    claim_frame,
   output logic [LANE_WIDTH-1:0]   claim_lane,
-  output logic                    claim_first
+  output logic                    claim_first,
+  output logic                    lead_valid,
+  output logic                    lead_frame,
+  output logic [LANE_WIDTH-1:0]   lead_lane,
+  output logic                    lead_first
 );
 
   typedef enum logic [1:0] {
@@ -61,6 +66,8 @@ module fau_tracker_lane
   claim_t token_claim;
   claim_t stored;
   logic claim_now;
+  claim_t lead_stored;
+  logic lead_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,5 +177,13 @@ module fau_tracker_lane
   // The block of a restart token was shifted before its offset arrived, so
   // the lane sits out that block's decision.
   assign claim_first = !claim_now && stored.valid && stored.tag == event_seq[1] && stored.first;
+
+  // claim for a frame start that a switch one word later shares the edge with
+  assign lead_now = hit && desc_seq == lead_seq;
+  assign lead_stored = claim_table[lead_seq[0]];
+  assign lead_valid = lead_now || (lead_stored.valid && lead_stored.tag == lead_seq[1]);
+  assign lead_frame = lead_now ? desc_frame : lead_stored.frame;
+  assign lead_lane = lead_now ? desc_lane : lead_stored.lane;
+  assign lead_first = !lead_now && lead_stored.valid && lead_stored.tag == lead_seq[1] && lead_stored.first;
 
 endmodule

@@ -30,7 +30,7 @@ include $(TOP_OUTLINE)
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
-export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/tools/top_floorplan.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 
 # routing: M8 and M9 carry the supply mesh

@@ -170,6 +170,33 @@ set group [make_region control {}]
 set count [fill_group $group {^u_tracker\.(.*)}]
 incr count [fill_group $group {^u_advance\.(.*)}]
 incr count [fill_group $group {^u_window\.(.*)} {name {expr {![string match capture_data* $name] && ![string match read_data* $name]}}}]
+
+# tracker logic without a name, traced back from the tracker's registers to
+# the partitions' pins and the other units' registers
+# Left free, part of this logic was placed in the gaps between the memory
+# pairs and in the channel east of the partitions, where the routes turn.
+set tracker_data {}
+foreach inst [$group getInsts] {
+  if {![string match {u_tracker.*} [$inst getName]]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    lappend tracker_data {*}[get_pins -of_objects $cell -filter "direction == input && name == D"]
+  }
+}
+foreach cell [get_fanin -to $tracker_data -only_cells -flat] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    continue
+  }
+  $group addInst $inst
+  incr count
+}
+
 set half_height [expr {[plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($control_right - $control_left)}] $plan_row] / 2}]
 odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left [expr {$middle - $half_height}] $control_right [expr {$middle + $half_height}]] { dbu $value }]
 puts [format "bands: control holds %d cells in %.1f um" $count [expr {2 * $half_height}]]
