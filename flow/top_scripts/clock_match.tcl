@@ -73,6 +73,23 @@ foreach name $memories {
   }
   lappend ::trunk_cells $buffer
 }
+
+# tree buffers that now also drive memories' leaf buffers
+# The builder sized each for its own few loads. Ten memory drivers over the
+# die's height on one BUFx4 gave a 198 ps slew, and its whole subtree arrived
+# 100 ps behind the rest of clk_core.
+set widened {}
+foreach name $memories {
+  set upper [[[[$block findInst ${name}_clock_driver] findITerm A] getNet] getFirstOutput]
+  set driver [$upper getInst]
+  if {![string match clkbuf_* [$driver getName]] || [$driver getName] in $widened} {
+    continue
+  }
+  regsub {^BUFx[0-9a-z]+_} [[$driver getMaster] getName] {BUFx24_} strong
+  $driver swapMaster [[ord::get_db] findMaster $strong]
+  lappend widened [$driver getName]
+}
+puts "clock match: [llength $widened] tree buffers widened for the memories' drivers"
 global_connect
 detailed_placement
 estimate_parasitics -placement
