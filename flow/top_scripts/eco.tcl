@@ -53,6 +53,12 @@ summary before
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# slew and load in both modes
+# The layout flow repairs with the scan inputs held constant, so it leaves
+# the partitions' chain inputs as the port buffers at the north edge drive
+# them, up to 260 um away.
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
