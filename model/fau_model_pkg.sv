@@ -303,6 +303,11 @@ package fau_model_pkg;
       shift[lane] = shift[lane] + 8 * longint'(words_earlier) - offset_change;
     endfunction
 
+    // placement against another lane: markers in the input word that lies words_ahead before its own
+    function void place_beside(input int lane, input int reference, input int words_ahead, input int offset);
+      shift[lane] = shift[reference] + offset_of(reference) + 8 * longint'(words_ahead) - offset;
+    endfunction
+
     function int offset_of(input int lane);
       longint position;
       position = -shift[lane];

@@ -138,6 +138,8 @@ module fau_tb;
   int fixed_base;
   int traffic_parity;
   bit pilot_diagonal;
+  int pilot_row;
+  int pilot_rotation;
   bit phase_known[LANES];
 
   // schedule as the specification builds it from the eight valids
@@ -169,6 +171,9 @@ module fau_tb;
   int vanish_from[LANES];
   int vanish_to[LANES];
   int fall_deadline;
+  int rejoin_lane;
+  int rejoin_block;
+  int rejoin_from;
   bit exempt_frame[int];
   int block_aligned_state[int];
   bit expect_steady;
@@ -215,6 +220,8 @@ module fau_tb;
     fixed_base = -1;
     traffic_parity = -1;
     pilot_diagonal = 0;
+    pilot_row = -1;
+    pilot_rotation = 0;
     pattern_previous = 0;
     release_edge = -1;
     lags_known = 0;
@@ -239,6 +246,9 @@ module fau_tb;
     strict_blocks = 0;
     watchdog_cycles = 60000;
     fall_deadline = -1;
+    rejoin_lane = -1;
+    rejoin_block = -1;
+    rejoin_from = 0;
     for (int slot = 0; slot < HISTORY; slot++) begin
       captured_valid[slot] = '0;
       schedule[slot] = 0;
@@ -851,6 +861,11 @@ module fau_tb;
       if (is_blocked(lane)) begin
         fail($sformatf("absent lane %0d shows on logical lane %0d", lane, k));
       end
+      // a readmitted lane sits out the decision for the block of its first token
+      if (lane == rejoin_lane && cycle >= rejoin_from && block <= rejoin_block) begin
+        fail($sformatf("readmitted lane %0d shows block %0d on logical lane %0d, but its first token was for block %0d",
+                       lane, block, k, rejoin_block));
+      end
       if (map_lane[k] >= 0 && map_lane[k] != lane && !map_pending[k]) begin
         fail($sformatf("logical lane %0d moved from lane %0d to lane %0d away from a frame start", k, map_lane[k], lane));
       end
@@ -1127,7 +1142,8 @@ module fau_tb;
 
   // The draws go in statements of their own, because simulators may take arguments in any order.
   // Lanes flushed before the traffic count their pilot phase from its first word. On the diagonal
-  // every row and every symbol of the correlator holds one lane's pilots.
+  // every row and every symbol of the correlator holds one lane's pilots, and on a row every
+  // symbol of that row does.
   task automatic place_new_lanes();
     int base;
     int origin_block;
@@ -1140,6 +1156,8 @@ module fau_tb;
       phase_known[lane] = 1;
       if (pilot_diagonal) begin
         stream.place_pilot(lane, diagonal[lane]);
+      end else if (pilot_row >= 0) begin
+        stream.place_pilot(lane, 8 * pilot_row + (lane + pilot_rotation) % 8);
       end
     end
   endtask
@@ -1172,7 +1190,23 @@ module fau_tb;
     @(negedge clk_core);
     rst_n = 1'b0;
     repeat (reset_edges) @(negedge clk_core);
+
+    // The new traffic numbers its blocks afresh, so faults, pilot changes, orders
+    // and arrivals kept under the old numbers are dropped to keep them off the new blocks.
+    stream.marker_fault.delete();
+    stream.false_sync.delete();
+    stream.pilot_fault.delete();
+    stream.twins.delete();
+    stream.switch_pilot_value(stream.pilot_value, 0);
+    stream.perm_override.delete();
+    stream.cached_origin = -1;
+    block_aligned_state.delete();
+    exempt_frame.delete();
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < ARRIVALS; slot++) begin
+        arrival_block[lane][slot] = -1;
+      end
+      stream.pilots_off_block[lane] = 32'h7FFF_FFFF;
       word_count[lane] = 0;
       stall_start[lane] = 0;
       stall_end[lane] = 0;

@@ -398,21 +398,7 @@
     elimination_frames(0, 3, 6, "elimination, lane 0 latest");
     random_lanes(6, 1, MAX_SKEW);
     skew_of[5] = 110;
-
-    // The restart numbers the blocks afresh, so faults, orders and arrivals kept
-    // under the old numbers are cleared to keep them off the new blocks.
-    stream.marker_fault.delete();
-    stream.false_sync.delete();
-    stream.perm_override.delete();
-    stream.cached_origin = -1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < ARRIVALS; slot++) begin
-        arrival_block[lane][slot] = -1;
-      end
-    end
     restart_traffic(RESET_EDGES, 0, 0);
-    block_aligned_state.delete();
-    exempt_frame.delete();
     wait_aligned(3000, "tokens, lane 6 latest");
     check_statistics("tokens, lane 6 latest");
     elimination_frames(6, 0, 6, "elimination, lane 6 latest");
@@ -431,6 +417,84 @@
     wait_core(4 * BLOCK_WORDS);
     check_statistics("lane 5 readmitted at a new offset");
     check_steady_status("lane 5 readmitted at a new offset");
+
+    first_token_lock(6);
+  endtask
+
+  // With lock_count 1 a readmitted lane locks at its first token. Beside the latest lane that token
+  // reaches the tracker on the edge that takes the decision for its block, and a few words ahead
+  // just before it. Either way the lane sits that decision out and joins at the next.
+  task automatic first_token_lock(input int latest_lane);
+    int partners[$];
+    int lane;
+    int words_ahead[4];
+    int hits;
+    bit on_edge;
+    words_ahead = '{0, 0, 2, 4};
+    for (int other = 0; other < LANES; other++) begin
+      if (other != latest_lane && lag[other] == lag[latest_lane]) begin
+        partners.push_back(other);
+      end
+    end
+    // no lane shares the latest lane's lag, so its tokens may fall one edge apart
+    if (partners.size() == 0) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (other != latest_lane) begin
+          partners.push_back(other);
+        end
+      end
+    end
+    lane = partners[random.range(0, partners.size() - 1)];
+
+    bus_write(ADDR_LOCK_CFG, 32'h0000_0041);
+    bus_transfer("lock 1");
+    hits = 0;
+    for (int round = 0; round < 4; round++) begin
+      readmit_beside(lane, latest_lane, words_ahead[round], (stream.offset_of(lane) + random.range(1, 7)) % 8, on_edge);
+      hits += on_edge;
+    end
+    $display("tokens: lock_count=1 restart on decision edge hit %0d times", hits);
+    bus_write(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT);
+    bus_transfer("lock defaults");
+    check_statistics("lock 1");
+    check_steady_status("lock 1");
+    check_lane_info(0, "lock 1");
+  endtask
+
+  // a lane taken out and readmitted at a new offset beside the latest lane, its first token at a
+  // frame start whose words it shifted at the old offset
+  task automatic readmit_beside(input int lane, input int latest_lane, input int ahead, input int offset, output bit on_edge);
+    int first_block;
+    int slot;
+    string what;
+    set_fault(lane, 1);
+    wait_core(2 * ABSENT_GRACE);
+    stream.place_beside(lane, latest_lane, ahead, offset);
+    skew_of[lane] = ahead;
+    offset_of[lane] = offset;
+    first_block = newest_block[latest_lane] + 2;
+    while (!stream.frame_start(first_block)) begin
+      first_block++;
+    end
+    wait_marker(latest_lane, first_block - 1);
+    wait_core(2);
+    rejoin_lane = lane;
+    rejoin_block = first_block;
+    rejoin_from = cycle;
+    set_fault(lane, 0);
+    wait_block_out(first_block + 2);
+    rejoin_lane = -1;
+
+    what = $sformatf("lane %0d readmitted %0d words ahead of lane %0d at offset %0d", lane, ahead, latest_lane, offset);
+    slot = first_block % ARRIVALS;
+    on_edge = arrival_block[lane][slot] == first_block && arrival_block[latest_lane][slot] == first_block
+              && arrival_edge[lane][slot] == arrival_edge[latest_lane][slot];
+    if (!block_aligned_state.exists(first_block) || block_aligned_state[first_block]) begin
+      fail($sformatf("%s: block %0d of its first token started aligned or not at all", what, first_block));
+    end
+    if (!block_aligned_state.exists(first_block + 2) || !block_aligned_state[first_block + 2]) begin
+      fail($sformatf("%s: frame %0d after its first token did not start aligned", what, first_block + 2));
+    end
   endtask
 
   // lost frame tokens where the order changes and where it stays
@@ -652,6 +716,22 @@
     check_statistics("three pilot values in one word");
     bus_write(ADDR_PILOT_CFG, 32'h0060_3C3C);
     bus_transfer("pilot threshold 96");
+
+    // every correlator phase, one row at a time, each lane on its own symbol of the row
+    for (int row = 0; row < PILOT_PERIOD / 8; row++) begin
+      string what;
+      what = $sformatf("pilots on row %0d", row);
+      random_lanes(random.range(0, 7), 0, MAX_SKEW);
+      pilot_row = row;
+      pilot_rotation = random.range(0, 7);
+      restart_traffic(RESET_EDGES, 0, 0);
+      wait_aligned(3000, what);
+      wait_core(2 * BLOCK_WORDS);
+      check_statistics(what);
+      check_steady_status(what);
+      check_lane_info(0, what);
+    end
+    pilot_row = -1;
   endtask
 
   // after hresetn the slave takes its first address phase at the third rising hclk edge, and the two
