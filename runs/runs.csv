@@ -34,3 +34,9 @@ top_route_9,fau_top,last repair,27.3,0.0,13.4,0,0,7008,55416,top_route_8.rst
 mutants_1,both,mutants,-,-,-,-,-,-,-,mutants_1.rst
 lane_signoff_5,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_5.rst
 top_signoff_4,fau_top,sign-off,36.1,0.0,18.2,0,0,6752,55416,top_signoff_4.rst
+top_place_6,fau_top,legal placement,-19.9,-170.4,44.7,-,-,-,32647,top_route_10.rst
+top_route_10,fau_top,last repair,25.2,0.0,13.4,0,0,5703,40764,top_route_10.rst
+lane_signoff_6,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_6.rst
+top_signoff_5,fau_top,sign-off,39.1,0.0,18.2,0,0,5447,40763,top_signoff_5.rst
+lane_signoff_7,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_7.rst
+top_signoff_6,fau_top,sign-off,39.0,0.0,18.2,0,0,5447,40764,top_signoff_6.rst

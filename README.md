@@ -19,23 +19,18 @@ in `doc/interface.rst`, and the plan review with its covering tests in
 
 ## Status
 
-Not signed off. Both levels are routed to GDS at full size and have been
-through whole sign-off runs; the verdicts are OPEN, on one open functional
-fault and the checks that it stops, and are listed in `signoff/pending`.
-
-- `fau_lane` (EF_DEPTH 12): its layout signed off with SIGNOFF PASS in run
-  `lane_signoff_4`. Run `lane_signoff_5`, on the RTL of this commit, is
-  SIGNOFF OPEN with 22 checks passed; open: bench, coverage, mutants and gatesim, all on the open fault below.
-- `fau_top`: routed with no router violation. Run `top_signoff_4` is
-  SIGNOFF OPEN with 24 checks passed, drc and lvs among them; open: bench, coverage, mutants, gatesim and levels, all on the open fault below.
-- Open: the tracker fault of design review I3 (bench run `lanes`, seed 18),
-  and with it coverage, mutants and gate-level simulation at both levels and
-  the top's levels check. The project's own checks pass on the final
-  layout.
+Both levels are routed to GDS at full size. `fau_lane` is signed off with
+SIGNOFF PASS in run `lane_signoff_7`, and `fau_top` with SIGNOFF PASS in run
+`top_signoff_6`, both on the RTL, bench and layout of commit 7fb0d9a. The
+pending list (`signoff/pending`) is empty, and the project's own checks pass
+on the final layouts (`top_route_10`).
 
 ## RTL freeze
 
-The RTL is frozen at this commit. From here on an RTL change needs a reason
+The RTL was frozen at commit 66dd862. Since then one RTL change was made, for
+a failing bench run and design review I3: the tracker takes the decision of a
+frame start that falls one word before a switch to a new latest lane beside
+the switch's own (commit 53e83d7). From here on an RTL change needs a reason
 from a sign-off report, the design review or a failing test. The partitions at
 58% utilization and the floorplan give a die of 237.6 um by 297.0 um
 (70,567 um2), 5:4 and taller than wide.
@@ -46,49 +41,40 @@ from a sign-off report, the design review or a failing test. The partitions at
 |---|---|---|---|
 | throughput | 64 symbols per cycle | 64 | bench `+test=workload` |
 | latency of a block's latest lane | at most 11 cycles, the same in every lock state | 11 at most, 10 at the latest copy | every bench run |
-| bench | every run passes | 16 of 17 items (`lanes`, seed 18, fails) | `top_signoff_4` |
-| line and branch coverage | at least 90% | partition 100% / 100%, top 99.3% / 98.5% (with every run passing) | `lane_signoff_4`, `top_signoff_2` |
-| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 96.7% (100%) with every run passing | `mutants_1` |
-| partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 routed | `lane_ef_depth`, `lane_signoff_4` |
-| top cells | about 19,000 plus hold buffers | 24,278 after synthesis (`top_signoff_2`); 55,416 routed, of which 7,749 hold buffers, 1,505 of them on memory inputs | `top_route_9` |
-| partition setup / hold, func | 0 ps or more | +40.7 ps SS / +13.3 ps FF | `lane_signoff_4` |
-| top setup / hold, func | 0 ps or more | +36.1 ps SS / +18.2 ps FF | `top_signoff_4` |
-| top setup / hold, shift | 0 ps or more | +4,225 ps SS / +18.2 ps FF | `top_signoff_4` |
-| flat setup / hold across the hierarchy, func | 0 ps or more | +27.3 ps SS / +13.4 ps FF | `top_route_9` (own check) |
-| flat hold across the hierarchy, shift | 0 ps or more | +38.9 ps SS / +13.4 ps FF | `top_route_9` (own check) |
-| clk_core insertion, flat | at most 600 ps | 510 to 581 ps SS, 294 to 341 ps FF | `top_route_9` (own check) |
-| clk_half / clk_qtr insertion, flat | at most 700 ps | 562 / 537 ps SS | `top_route_9` (own check) |
-| skew per domain, flat | at most 100 ps | clk_core 70.7 ps SS, 47.3 ps FF; clk_half 31.9 ps; clk_qtr 33.5 ps | `top_route_9` (own check) |
-| divided clocks against clk_core | within 100 ps | 42.3 ps clk_half, 46.4 ps clk_qtr | `top_route_9` (own check) |
-| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top 38.8 ps | `lane_signoff_4`, `top_signoff_4` |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top 1.36% VDD, 1.27% VSS | `lane_signoff_4`, `top_signoff_4` |
-| SLVT share | at most 35% | partition 0.02%, top 5.7% | `lane_signoff_3`, `top_route_9` (own checks) |
+| bench | every run passes | 17 of 17 items | `top_signoff_6` |
+| line and branch coverage | at least 90% | partition 100% / 100%, top 99.4% / 99.1% | `lane_signoff_7`, `top_signoff_6` |
+| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 96.7% (100%) | `lane_signoff_7`, `top_signoff_6` |
+| partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 routed | `lane_ef_depth`, `lane_signoff_7` |
+| top cells | about 19,000 plus hold buffers | 25,352 after synthesis, 40,764 routed (taps and fill aside), of which 7,254 hold buffers, 2,038 of them on memory inputs | `top_signoff_6`, `top_route_10` |
+| partition setup / hold, func | 0 ps or more | +40.7 ps SS / +13.3 ps FF | `lane_signoff_7` |
+| top setup / hold, func | 0 ps or more | +39.0 ps SS / +18.2 ps FF | `top_signoff_6` |
+| top setup / hold, shift | 0 ps or more | +4,514 ps SS / +18.2 ps FF | `top_signoff_6` |
+| flat setup / hold across the hierarchy, func | 0 ps or more | +25.2 ps SS / +13.4 ps FF | `top_route_10` (own check) |
+| flat hold across the hierarchy, shift | 0 ps or more | +40.7 ps SS / +13.4 ps FF | `top_route_10` (own check) |
+| clk_core insertion, flat | at most 600 ps | 439.5 to 511.4 ps SS, 252.9 to 290.3 ps FF | `top_route_10` (own check) |
+| clk_half / clk_qtr insertion, flat | at most 700 ps | 488.5 / 476.9 ps SS | `top_route_10` (own check) |
+| skew per domain, flat | at most 100 ps | clk_core 71.9 ps SS, 37.4 ps FF; clk_half 29.8 ps; clk_qtr 26.8 ps | `top_route_10` (own check) |
+| divided clocks against clk_core | within 100 ps | 46.1 ps clk_half, 22.2 ps clk_qtr | `top_route_10` (own check) |
+| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top 33.7 ps | `lane_signoff_7`, `top_signoff_6` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top 1.04% VDD, 1.29% VSS | `lane_signoff_7`, `top_signoff_6` |
+| SLVT share | at most 35% | partition 0.02%, top 1.4% | `lane_signoff_3`, `top_route_10` (own checks) |
 | partition utilization at the floorplan | 58% | 58.5% | `lane_place_1` |
-| channels between partitions | at most 12 um | 8.1 um | `top_route_9` (own check) |
-| outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_signoff_2` |
-| R8: memory pins at SS and FF | setup and hold met | inputs: setup +95.3 ps SS, hold +138.7 ps SS / +39.8 ps FF; registers behind the read data: setup +650.1 ps SS, hold +55.9 ps SS / +104.0 ps FF | `top_route_9` (own flat check) |
+| channels between partitions | at most 12 um | 8.1 um | `top_route_10` (own check) |
+| outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_signoff_6` |
+| R8: memory pins at SS and FF | setup and hold met | inputs: setup +312.0 ps SS, hold +122.7 ps SS / +33.9 ps FF; registers behind the read data: setup +723.5 ps SS, hold +82.7 ps SS / +123.8 ps FF | `top_route_10` (own flat check) |
 
-The figures name the run records in `runs/`. The partition's layout is
-that of `lane_signoff_4` (RTL of 06f641c, unchanged in the partition since);
-the partition's run on this RTL is `lane_signoff_5`. The top's layout figures
-come from the layout built at commit c5cf806, whose RTL and flow this commit
-keeps; its bench figures come from the RTL of this commit.
+The figures name the run records in `runs/`. The partition's layout is that of
+`lane_signoff_4` (RTL of 06f641c, unchanged in the partition since); its
+whole run on the RTL and bench of this commit is `lane_signoff_7`. The top's
+figures come from the layout of commit 7ca1acd, whose RTL, bench and flow this
+commit keeps.
 
 Figures of the top rest in part on the SRAM's single typical Liberty view,
 which carries a 10% derate, so they are estimates there.
 
 ## Known weaknesses
 
-- The bench run `lanes` (seed 18) fails on a fault of the tracker: when a
-  switch to a new latest lane falls one word after the old reference's frame
-  start, both come due on one clk_half edge, the switch takes the decision,
-  and the frame start's word leaves in the old order while `fec_aligned` is
-  low. The same fault fails `latency` at seed 14. A fix that takes both
-  decisions passes the bench but left the top unroutable and was taken out
-  (design review I3). While this run fails, the sign-off command cannot
-  finish coverage, mutants and gate-level simulation, which therefore stand
-  in the pending list with the figures they gave when every run passed.
-- Four mutants of the partition survive with reasons: the FIFO's
+- Three mutants of the partition survive with reasons: the FIFO's
   `head_valid` stuck at 1 and the shifter's `held_valid` never flushed change
   only words that are never read while a lane is absent (visible at the
   partition's `sym_data` port, which only a bench of the partition alone
@@ -98,6 +84,11 @@ which carries a 10% derate, so they are estimates there.
   is reached only by two later moves of the latest lane with lanes more than
   125 words apart; the specification gives no cap for that case, and the
   RTL caps the owed repeats at 127.
+- The top's layout flow turns off the router's repair of nets into and over
+  the partitions against crosstalk noise (`tools/README.rst`), because no
+  limit asks for it and it made the top unroutable. Crosstalk glitches on
+  those nets are therefore not repaired, and no check of the sign-off
+  command or of the project measures crosstalk noise.
 - The four-state reset check runs the RTL, whose X-optimism can hide an
   unknown (an unknown LANE_ENABLE did not reach `fec_valid` in that
   simulation); the gate-level runs of the sign-off command start from
