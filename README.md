@@ -100,9 +100,9 @@ which carries a 10% derate, so they are estimates there.
 
 ## Building and checking
 
-The test command is `bash .ci/run`, which runs `make ci` in about 8 minutes
-(a fresh clone of commit 66dd862, where coverage and mutants stop early on
-the failing bench run): the four-state reset check and its failing case, the lock,
+The test command is `bash .ci/run`, which runs `make ci` in about 11 minutes
+(a fresh clone of commit 8d15a7e with an empty HOME, 677 s): the four-state
+reset check and its failing case, the lock,
 design, bench, coverage and mutant checks of both levels (`signoff run
 --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement with its equivalence proof, early sign-off and floorplan,
