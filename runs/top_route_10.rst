@@ -46,7 +46,9 @@ drivers is now widened to BUFx24 (three in this layout).
 Results
 -------
 
-Synthesis gives 25,376 cells (6,298 registers). At legal placement with ideal
+Synthesis reports 25,376 cells by its own count (6,298 registers); the
+sign-off command counts 25,352 mapped cells in the same netlist (run
+top_signoff_6). At legal placement with ideal
 clocks, func at SS has 19.9 ps of setup short (total 170.4 ps; was 135.8 ps and
 828.1 ps) and shift none, with 32,647 cells placed, taps, fill and macros
 aside (make top-timing). The last repair on the routed

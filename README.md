@@ -27,7 +27,7 @@ on the final layouts (`top_route_10`).
 
 ## RTL freeze
 
-The RTL was frozen at commit 66dd862. Since then one RTL change was made, for
+The RTL was frozen at commit 1215dd9. Since then one RTL change was made, for
 a failing bench run and design review I3: the tracker takes the decision of a
 frame start that falls one word before a switch to a new latest lane beside
 the switch's own (commit 53e83d7). From here on an RTL change needs a reason
