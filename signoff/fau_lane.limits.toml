@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the partition's cells at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2775

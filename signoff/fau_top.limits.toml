@@ -99,3 +99,9 @@ min = 64
 figure = "bench_max_latency_cycles"
 max = 11
 
+
+# outline at RTL freeze: partitions at 58% utilization, stacked with their
+# channels, and a 5:4 die (237.6 um by 297.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 70568
