@@ -4,6 +4,15 @@ EQUIVALENCE_EXE ?= eqcheck
 SIMULATOR_EXE ?= poppy
 THREADS ?= 8
 
+# the four tools on the path, each named by what it does
+define check_tools
+	status=0; \
+	for step in synthesis:$(SYNTHESIS_EXE) router:$(ROUTER_EXE) simulator:$(SIMULATOR_EXE) equivalence:$(EQUIVALENCE_EXE); do \
+	  command -v $${step#*:} > /dev/null 2>&1 || { echo "missing tool for $${step%%:*}: $${step#*:}"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
 # synthesis: $(1) top, $(2) folder, $(3) sources, $(4) parameters, $(5) constraints
 define synthesize
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMS="$(4)" SYNTH_SDC=$(5) \
