@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-.PHONY: lane-synth lane-floorplan lane-place lane-timing lane-eqcheck lane-early lane-image lane-views
+.PHONY: lane-synth lane-floorplan lane-place lane-timing lane-equivalence lane-early lane-image lane-views
 .PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-signoff lane-routed-image lane-routed-timing
 .PHONY: check-floorplan check-floorplan-fails check-connect check-connect-fails
 .PHONY: check-clocks check-clocks-fails check-cells check-cells-fails check-scan check-scan-fails
@@ -48,7 +48,7 @@ LANE_ROUTED_IMAGE := doc/images/fau_lane_routed.png
 LANE_SYNTH_KEY := $(call key,$(LANE_RTL) tools/synth.tcl tools/tools.mk $(LANE_FUNC_SDC),$(LANE_PARAMS))
 LANE_FLOORPLAN_KEY := $(call key,$(LANE_CONFIG) flow/scripts/outline.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(LANE_SYNTH_KEY))
 LANE_PLACE_KEY := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/export.tcl,$(LANE_FLOORPLAN_KEY))
-LANE_EQUIVALENCE_KEY := $(call key,tools/eqcheck_lane.yaml,$(LANE_PLACE_KEY))
+LANE_EQUIVALENCE_KEY := $(call key,tools/equivalence_lane.yaml,$(LANE_PLACE_KEY))
 LANE_CTS_KEY := $(call key,flow/scripts/clock_tree.tcl,$(LANE_PLACE_KEY))
 LANE_GRT_KEY := $(call key,flow/scripts/report_timing.tcl,$(LANE_CTS_KEY))
 LANE_ROUTE_KEY := $(call key,$(LANE_CONFIG),$(LANE_GRT_KEY))
@@ -61,7 +61,7 @@ FLOW_ARGS = LANE_NETLIST=$(abspath $(LANE_NETLIST)) LANE_OUTLINE=$(abspath $(LAN
 lane-synth: $(LANE_SYNTH)/done.$(LANE_SYNTH_KEY)
 lane-floorplan: $(LANE)/floorplan.$(LANE_FLOORPLAN_KEY)
 lane-place: $(LANE)/place.$(LANE_PLACE_KEY)
-lane-eqcheck: $(LANE)/equivalence/done.$(LANE_EQUIVALENCE_KEY)
+lane-equivalence: $(LANE)/equivalence/done.$(LANE_EQUIVALENCE_KEY)
 lane-views: $(LANE)/views.$(LANE_VIEWS_KEY)
 lane-cts: $(LANE)/cts.$(LANE_CTS_KEY)
 lane-grt: $(LANE)/grt.$(LANE_GRT_KEY)
@@ -167,7 +167,7 @@ $(LANE)/equivalence/done.$(LANE_EQUIVALENCE_KEY): $(LANE)/place.$(LANE_PLACE_KEY
 	mkdir -p $(LANE)/equivalence/in
 	cp $(LANE)/fau_lane_placed_functional.v $(LANE)/equivalence/in/netlist.v
 	cp -r $(LANE_SYNTH)/hints $(LANE)/equivalence/in/hints
-	$(call prove_equal,$(LANE)/equivalence,fau_lane,$(abspath $(LANE_RTL)),$(LANE_PARAMS),clk_core$(comma) clk_half,tools/eqcheck_lane.yaml)
+	$(call prove_equal,$(LANE)/equivalence,fau_lane,$(abspath $(LANE_RTL)),$(LANE_PARAMS),clk_core$(comma) clk_half,tools/equivalence_lane.yaml)
 	touch $@
 
 # constraints and taps of the placed partition
@@ -626,7 +626,12 @@ check-reset-fails:
 	! $(call simulate_rtl,$(RESET_CHECK)/cut/files.f,fau_reset_check_tb,$(RESET_CHECK)/cut/reset.log)
 	grep -q '^reset check: FAIL' $(RESET_CHECK)/cut/reset.log
 
-ci: ci-function ci-lane ci-top
+ci: check-tools ci-function ci-lane ci-top
+
+# the synthesis, layout, simulation and equivalence tools are present
+.PHONY: check-tools
+check-tools:
+	@$(check_tools)
 
 # the bench, coverage and mutants of each level; CI_JOBS cores for each run
 CI_JOBS ?= 12
@@ -634,7 +639,7 @@ ci-function: check-reset check-reset-fails
 	signoff run signoff/fau_lane.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/lane_function
 	signoff run signoff/fau_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top_function
 
-ci-lane: lane-place check-connect check-connect-fails lane-eqcheck lane-early check-floorplan check-floorplan-fails
+ci-lane: lane-place check-connect check-connect-fails lane-equivalence lane-early check-floorplan check-floorplan-fails
 
 ci-top: lane-placed-views
 	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI) LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
