@@ -110,3 +110,9 @@ define route_violations
 	awk '/Number of violations =/ { left = $$NF + 0 } /Total wire length =/ { length_um = $$(NF - 1) } \
 	  END { print "detailed route:", left, "violations,", length_um, "um of wire"; exit left != 0 }' $(1)
 endef
+
+# the routed ECO's hold repair pads no end that meets its margin
+# Without this the router's repair also pads ends that meet the margin
+# narrowly: on the routed top it added about 1,700 buffers to a layout whose
+# worst hold slack was already 19.6 ps against a 20 ps margin.
+export TOP_HOLD_OPTIONS := -hold_missed_only
