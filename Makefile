@@ -345,6 +345,7 @@ $(TOP)/grt.$(TOP_GRT_KEY): $(TOP)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP)/grt.* $(TOP)/route.* $(TOP)/final.* $(TOP)/gds.*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_WORK),do-grt) > $(TOP)/grt.log 2>&1
 	$(call route_overflow,$(TOP_LOGS)/5_1_grt.log)
+	grep -h '^clock match:' $(TOP_LOGS)/5_1_grt.log
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,func,$(TOP_SLOW_LIBS),grt_func_slow)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,func,$(TOP_FAST_LIBS),grt_func_fast)
 	$(call top_report,global,$(TOP_RESULTS)/5_1_grt.odb,shift,$(TOP_FAST_LIBS),grt_shift_fast)
@@ -375,9 +376,9 @@ $(TOP)/eco.$(TOP_ECO_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
 	ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" LANE_VIEWS=$(LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO)/eco.log)
-	grep '^eco:' $(TOP_ECO)/eco.log
+	grep '^eco:\|^clock match:' $(TOP_ECO)/eco.log
 	$(call route_violations,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -465,6 +466,21 @@ check-top-clocks-fails: $(TOP_SPEF)
 check-top-cells: top-final
 	$(PYTHON) scripts/check_cells.py --lef $(TOP_LEFS) --max-slvt 0.35 --max-utilization 0.70 --def $(TOP_FINAL_DEF)
 	$(PYTHON) scripts/count_hold_buffers.py --netlist $(TOP_FINAL_NETLIST) --macro fakeregfile_128x64 --outputs rdata_out
+
+# hold buffers of the routed top by path class, with the clock arrival
+# difference that each class covers, in both modes at FF and SS
+.PHONY: top-hold-classes
+TOP_HOLD_CLASSES := $(TOP)/hold_classes
+
+top-hold-classes: top-final
+	mkdir -p $(TOP_HOLD_CLASSES)
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_HOLD_CLASSES)/$(mode).sdc;)
+	HOLD_DB=$(TOP_ECO_RESULTS)/6_final.odb HOLD_OUT=$(abspath $(TOP_HOLD_CLASSES)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOLD_FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	  HOLD_FUNC_SDC=$(TOP_HOLD_CLASSES)/func.sdc HOLD_SHIFT_SDC=$(TOP_HOLD_CLASSES)/shift.sdc \
+	  $(call route_script,scripts/hold_classes.tcl,$(TOP_HOLD_CLASSES)/hold_classes.log)
+	grep '^hold class:' $(TOP_HOLD_CLASSES)/hold_classes.log
 
 # channels between the stacked partitions
 CHECK_CHANNELS = $(PYTHON) scripts/check_channels.py --lef $(TOP_LEFS) --max-channel 12

@@ -11,7 +11,3 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(TOP_ROOT)/constraints/fau_top/func.sdc
 export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_match.tcl
 
-# repair at SS and FF
-# hold is repaired 15 ps past zero, as in the partition, because flat timing
-# reads hold a few ps worse than the views do
-export HOLD_SLACK_MARGIN = 15

@@ -1,4 +1,6 @@
-# routing
+# routing: the repair after global routing runs in its hook, behind the
+# clocks' retune
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/clock_retune.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_rc.tcl
 

@@ -173,8 +173,9 @@ incr count [fill_group $group {^u_window\.(.*)} {name {expr {![string match capt
 
 # tracker logic without a name, traced back from the tracker's registers to
 # the partitions' pins and the other units' registers
-# Left free, part of this logic was placed in the gaps between the memory
-# pairs and in the channel east of the partitions, where the routes turn.
+# Left free, about 5,000 of these cells gathered above the band, which held
+# only the tracker's registers, and the first global route overflowed by 182
+# tracks along the band's north edge.
 set tracker_data {}
 foreach inst [$group getInsts] {
   if {![string match {u_tracker.*} [$inst getName]]} {

@@ -1,10 +1,16 @@
 # groups of clock pins that the top matches to one insertion delay at SS,
 # and the delay chains at their roots
 # ::clock_refresh holds the command that brings the wires up to date after
-# an edit: placement estimates after the tree, global routes after routing.
+# an edit: placement estimates after the tree, global routes after global
+# routing, and extraction in the routed ECO. ::clock_scene names the slow
+# scene, and ::touched_nets collects the nets whose wires an edit left stale.
+if {![info exists ::clock_scene]} {
+  set ::clock_scene slow
+}
+set ::touched_nets {}
 
 proc arrival {pin clock} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  with_output_to_variable text { report_arrival -scene $::clock_scene -digits 3 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "clock match: no rising arrival of $clock at [get_full_name $pin]"
   }
@@ -50,7 +56,7 @@ proc register_pins {clock {exclude {}}} {
       continue
     }
     # the clocks generated from this one are left to their own groups
-    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    with_output_to_variable text { report_arrival -scene $::clock_scene -digits 3 $pin }
     if {[string first "($clock ^)" $text] < 0} {
       continue
     }
@@ -95,6 +101,46 @@ proc take_out {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+  lappend ::touched_nets $input
+}
+
+# lead of the memories' clock pins over their read-data registers, at SS
+# The memory's model asks 50 ps of hold on its inputs, which the partitions
+# launch at the common edge, and its 196 ps clock to output reaches the
+# read-data registers. The memory tree leaves the trunk apart from the
+# register tree, so the derates move the two edges some 20 ps further apart
+# than the lead. Each ps of lead gives the memory inputs about 0.6 ps of hold
+# at FF and takes 1 ps from the read data at SS; at 90 ps neither needs hold
+# buffers.
+set ::memory_lead 90.0
+
+# each memory's read clock against the read-data registers nearest to it, at SS
+proc memory_leads {} {
+  set capture {}
+  foreach pin [get_pins -of_objects [get_cells u_window.capture_data*] -filter "name == CLK"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    lappend capture [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $pin]
+  }
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set box [[$inst findITerm rclk] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set nearest [lsort -integer -index 0 [lmap entry $capture {
+      lassign $entry cx cy pin
+      list [expr {abs($cx - $x) + abs($cy - $y)}] $pin
+    }]]
+    set registers [lmap entry [lrange $nearest 0 63] { lindex $entry 1 }]
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [arrival $pin clk_core]}]
+    }
+    lappend leads [expr {$total / [llength $registers] - [arrival [get_pins [$inst getName]/rclk] clk_core]}]
+  }
+  list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]
 }
 
 # groups: name, clock pins with offsets, and one anchor pin a tree whose
@@ -132,9 +178,27 @@ proc clock_groups {} {
     lappend bus_group $pin $clock $bus_offset
   }
 
+  # the memories lead their read-data registers by memory_lead; those
+  # registers need not stand at the mean of the clk_core registers
+  set core_group [register_pins clk_core {*divider_count*}]
+  set capture_group {}
+  foreach pin [get_pins -of_objects [get_cells u_window.capture_data*] -filter "name == CLK"] {
+    lappend capture_group $pin clk_core 0.0
+  }
+  set memory_offset [expr {$::memory_lead + [mean_of $core_group] - [mean_of $capture_group]}]
+  set memory_group {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      foreach pin {rclk wclk} {
+        lappend memory_group [get_pins [$inst getName]/$pin] clk_core $memory_offset
+      }
+    }
+  }
+
   dict create \
     partitions [list $lane_pins [list [anchor clk_core_spine_driver A] [anchor clk_half_spine_driver A]]] \
-    clk_core [list [register_pins clk_core {*divider_count*}] [list [anchor clk_core_branch A]]] \
+    clk_core [list $core_group [list [anchor clk_core_branch A]]] \
+    memories [list $memory_group [list [anchor clk_core_memory_branch A]]] \
     clk_half [list [register_pins clk_half] [list [anchor clk_half_branch A]]] \
     clk_qtr [list [register_pins clk_qtr] [list [anchor clk_qtr_branch A]]] \
     hclk [list $bus_group [list [anchor hclk_branch A]]] \
@@ -157,6 +221,7 @@ proc add_delay {name anchor} {
   } else {
     set loads [get_pins [[$anchor getInst] getName]/[[$anchor getMTerm] getName]]
   }
+  lappend ::touched_nets [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name ${name}_delay -net_name ${name}_delay
 }
 
@@ -210,4 +275,44 @@ proc match_group {name pins anchors target} {
   puts [format "clock match: %s %.1f ps, %d delay buffers a tree added, %d taken out, now %.1f ps" \
     $name $start $added $removed $mean]
   return $mean
+}
+
+# every group moved by whole buffers towards the lowest level that all can
+# reach, about 25 ps a buffer; the trunk and the delays are let go while they
+# move and kept from repair again after
+proc retune_groups {label} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept [$inst getName]
+      $inst setDoNotTouch 0
+    }
+  }
+
+  set step 25.0
+  set groups [clock_groups]
+  set target 0.0
+  dict for {name group} $groups {
+    lassign $group pins anchors
+    set mean [mean_of $pins]
+    set chain [llength [delay_chain $name [lindex $anchors 0]]]
+    set target [expr {max($target, $mean - $chain * $step)}]
+  }
+  puts [format "clock match: target %.1f ps %s" $target $label]
+  dict for {name group} $groups {
+    lassign $group pins anchors
+    match_group $name $pins $anchors $target
+  }
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(partitions|clk_core|memories|clk_half|clk_qtr|hclk|divider)_delay} [$inst getName]]} {
+      lappend kept [$inst getName]
+    }
+  }
+  foreach name [lsort -unique $kept] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
 }

@@ -4,8 +4,8 @@
 # that the partitions leave free. At mid-height a spine
 # driver feeds a spine over the stack with a tap in the channel above each
 # partition for its clock pin, and a branch feeds the tree of the top's own
-# registers in the east region. Only the branches are left to the tree
-# builder.
+# registers in the east region. clk_core has a second branch for the window
+# memories. Only the branches are left to the tree builder.
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -41,22 +41,6 @@ foreach inst [$block getInsts] {
     set east_x [expr {max($east_x, [um [[$inst getBBox] xMax]] + 2 * $plan_row_halo + 3.24 + 1.0)}]
   }
 }
-
-# window memories leave the clock until the register tree stands; the tree
-# builder would otherwise put them on a tree of their own, clocked well
-# ahead of the registers around them
-set ::memory_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend ::memory_clock_pins [list [$inst getName] $pin]
-    $iterm disconnect
-  }
-}
-puts "clock trunk: [llength $::memory_clock_pins] memory clock pins set aside"
 
 proc root_net {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -134,6 +118,27 @@ foreach {clock gate offset} {clk_core u_core_gate -2.0 clk_half u_half_gate 2.0}
 }
 
 
+# the window memories get a clk_core branch of their own, from a buffer
+# beside their column at mid-height, so that the tree builder sizes their tree
+# for its load; clock matching then sets their lead over the registers
+set memory_net [new_net clk_core_memory]
+set memory_x 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set memory_x [expr {max($memory_x, [um [[$inst getBBox] xMax]] + $plan_row_halo + 0.54)}]
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $memory_net
+  }
+}
+lappend ::trunk_cells [new_buffer $branch_cell clk_core_memory_branch $memory_x $middle_y \
+  [$block findNet clk_core_trunk] $memory_net]
+puts [format "clock trunk: clk_core memory branch at x %.2f um, %d memory clock pins" $memory_x \
+  [expr {[llength [$memory_net getITerms]] - 1}]]
+
 # clk_qtr and hclk serve the north band alone; each root drives a buffer at
 # the east region's south-west corner, from where its tree rises through the
 # east region and keeps out of the partitions' channels
@@ -171,8 +176,8 @@ foreach point $feed_points {
 $mux_pin connect $net
 puts "clock trunk: hclk carried to its test mux by $count repeaters"
 
-# the tree builder builds the four branches; the trunks stay as they are
-set tree_nets {clk_core_east clk_half_east clk_qtr_east hclk_east}
+# the tree builder builds the five branches; the trunks stay as they are
+set tree_nets {clk_core_east clk_core_memory clk_half_east clk_qtr_east hclk_east}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $tree_nets]]
 puts "clock trunk: trees on $tree_nets"
 

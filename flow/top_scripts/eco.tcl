@@ -1,12 +1,12 @@
-# the last setup and hold misses of the routed top, in both modes at SS and FF
-# The layout flow repairs functional mode alone, with scan_en free; shift
-# mode times scan_clk through every tree at once and the ports against its
-# mean arrival, which leaves a few hold misses at the partitions' inputs and
-# in the bus registers. They are repaired here with delay cells on the routed
-# database, and only the nets that change are routed again.
+# clock groups, the last setup misses and every hold miss of the routed top,
+# in both modes at SS and FF
+# The layout flow repairs setup in functional mode, and mends only the few
+# hold misses that its own moves make. Hold is repaired here, on the
+# extracted wires of both modes, with delay cells on the routed database, and
+# only the nets that change are routed again.
 # ECO_DB, ECO_OUT (folder), ECO_SLOW_LIBS, ECO_FAST_LIBS, ECO_FUNC_SDC,
-# ECO_SHIFT_SDC, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_FILL_CELLS,
-# PLATFORM_DIR
+# ECO_SHIFT_SDC, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), TOP_HOLD_OPTIONS, ECO_FILL_CELLS,
+# LANE_VIEWS, PLATFORM_DIR
 
 foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
   read_liberty $lib
@@ -52,6 +52,32 @@ summary before
 # give up
 remove_fillers
 global_route -start_incremental
+
+# the clock groups matched once more, on the extracted wires
+# Matched on global-route estimates, the groups came out up to 30 ps apart
+# on the extracted wires: the partitions' registers 21 ps behind the top's,
+# which every input bit of theirs paid for in hold buffers.
+source [file join [file dirname [info script]] clock_groups.tcl]
+set_mode func
+set ::clock_scene func_slow
+proc refresh {} {
+  detailed_placement
+  foreach net [lsort -unique $::touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set ::touched_nets {}
+  global_route -end_incremental
+  detailed_route -verbose 0
+  extract retune
+  global_route -start_incremental
+}
+set ::clock_refresh refresh
+retune_groups "on extracted wires"
+puts [format "eco: %3\$d memories %1\$.1f to %2\$.1f ps ahead of their read-data registers" {*}[memory_leads]]
+summary retuned
+
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # slew and load in both modes
@@ -60,7 +86,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # them, up to 260 um away.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
 check_placement -verbose
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
