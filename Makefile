@@ -559,32 +559,120 @@ $(TOP)/views.$(TOP_VIEWS_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
 	$(call top_view,fast,$(TOP_FAST_LIBS))
 	touch $@
 
-# the hand-off set of both levels in one folder: GDS, abstract, a timing
-# view and extracted wires for each corner, netlist, and the constraints of
-# both modes as each routed layout resolves them
+# the hand-off set of both levels in one folder, assembled from the build that
+# the sign-off command judged: GDS, netlists, the constraints of both modes,
+# abstract, timing view and extracted wires of each corner, timing, clock, IR
+# and power reports, and a manifest of every file
+# handoff-views only assembles, so it runs on any finished build, whatever
+# commit its stage keys belong to, and fails on any input that is missing.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_SCRIPT = $(PYTHON) scripts/handoff.py
+HANDOFF_RUNS = --run fau_lane=$(LANE_SIGNOFF) --run fau_top=$(TOP_SIGNOFF)
 CORNERS := slow typical fast
+corner_tag = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
-mode_sdc = SDC_LIBS="$(1)" SDC_DB=$(2) SDC_SPEF=$(3) SDC_MODE=$(4) SDC_OUT=$(5) \
-  $(call route_script,flow/scripts/mode_sdc.tcl,$(6))
-lane_mode_sdc = $(call mode_sdc,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE)/fau_lane_slow.spef,$(LANE_$(1)_SDC),$(HANDOFF)/fau_lane_$(1).sdc,$(LANE)/handoff_$(1).log)
-top_mode_sdc = $(call mode_sdc,$(TOP_SLOW_LIBS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_VIEWS)/fau_top_slow.spef,$(TOP_$(1)_SDC),$(HANDOFF)/fau_top_$(1).sdc,$(TOP)/handoff_$(1).log)
 LANE_func_SDC = $(LANE_FUNC_SDC)
 LANE_shift_SDC = $(LANE_SHIFT_SDC)
 TOP_func_SDC = $(TOP_FUNC_SDC)
 TOP_shift_SDC = $(TOP_SHIFT_SDC)
+LANE_slow_LIBS = $(SLOW_LIBS)
+LANE_typical_LIBS = $(TYPICAL_LIBS)
+LANE_fast_LIBS = $(FAST_LIBS)
+TOP_slow_LIBS = $(TOP_SLOW_LIBS)
+TOP_typical_LIBS = $(TOP_TYPICAL_LIBS)
+TOP_fast_LIBS = $(TOP_FAST_LIBS)
+
+mode_sdc = SDC_LIBS="$(1)" SDC_DB=$(2) SDC_SPEF=$(3) SDC_MODE=$(4) SDC_OUT=$(5) \
+  $(call route_script,flow/scripts/mode_sdc.tcl,$(6))
+lane_mode_sdc = $(call mode_sdc,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE)/fau_lane_slow.spef,$(LANE_$(1)_SDC),$(HANDOFF)/sdc/fau_lane_$(1).sdc,$(HANDOFF_WORK)/sdc_fau_lane_$(1).log)
+top_mode_sdc = $(call mode_sdc,$(TOP_SLOW_LIBS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_VIEWS)/fau_top_slow.spef,$(TOP_$(1)_SDC),$(HANDOFF)/sdc/fau_top_$(1).sdc,$(HANDOFF_WORK)/sdc_fau_top_$(1).log)
+
+# timing of one level in one mode at one corner: $(1) level, $(2) database,
+# $(3) libraries, $(4) extracted wires, $(5) constraints, $(6) mode, $(7) corner
+handoff_timing = TIMING_LIBS="$(3)" TIMING_DB=$(2) TIMING_SPEF=$(4) TIMING_SDC=$(5) TIMING_NAME="$(1) $(6) $(call corner_tag,$(7))" \
+  TIMING_OUT=$(HANDOFF)/reports/timing/$(1)_$(6)_$(call corner_tag,$(7)).rpt \
+  $(call route_script,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(6)_$(7).log)
+lane_timing = $(call handoff_timing,fau_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_$(2)_LIBS),$(LANE)/fau_lane_$(2).spef,$(LANE_$(1)_SDC),$(1),$(2))
+top_timing = $(call handoff_timing,fau_top,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_$(2)_LIBS),$(TOP_VIEWS)/fau_top_$(2).spef,$(HANDOFF_WORK)/fau_top_$(1).sdc,$(1),$(2))
+
+# the routed partition and top with their views, the flat checks of the top
+# and both sign-off runs
+FLAT_REPORTS := $(foreach name,func_slow func_fast shift_slow shift_fast,$(foreach suffix,log setup_paths hold_paths crossing check_setup,$(TOP_FLAT)/$(name).$(suffix)))
+SIGNOFF_RESULTS = $(foreach run,$(LANE_SIGNOFF) $(TOP_SIGNOFF),$(run)/report.json $(run)/power/power.log $(run)/power/instances.tsv \
+  $(foreach rail,VDD VSS,$(run)/ir/$(rail).log $(run)/ir/$(rail).voltage.csv))
+HANDOFF_INPUTS = $(LANE_GDS) $(LANE_FINAL_NETLIST) $(LANE_RESULTS)/6_final.odb $(LANE)/fau_lane.lef \
+  $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).lib $(LANE)/fau_lane_$(corner).spef $(LANE)/views_$(corner).log) \
+  $(TOP_GDS) $(TOP_FINAL_NETLIST) $(TOP_ECO_RESULTS)/6_final.odb $(TOP_VIEWS)/fau_top.lef \
+  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fau_top_$(corner).lib $(TOP_VIEWS)/fau_top_$(corner).spef $(TOP_VIEWS)/views_$(corner).log) \
+  $(FLAT_REPORTS) $(TOP_FLAT)/clocks_slow.log $(TOP_FLAT)/clocks_fast.log $(SIGNOFF_RESULTS)
+HANDOFF_STAMPS = lane-synth=$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY) lane-floorplan=$(LANE)/floorplan.$(LANE_FLOORPLAN_KEY) \
+  lane-place=$(LANE)/place.$(LANE_PLACE_KEY) lane-cts=$(LANE)/cts.$(LANE_CTS_KEY) lane-grt=$(LANE)/grt.$(LANE_GRT_KEY) \
+  lane-route=$(LANE)/route.$(LANE_ROUTE_KEY) lane-final=$(LANE)/final.$(LANE_FINAL_KEY) lane-gds=$(LANE)/gds.$(LANE_GDS_KEY) \
+  lane-views=$(LANE)/views.$(LANE_VIEWS_KEY) top-synth=$(TOP_SYNTH)/done.$(TOP_SYNTH_KEY) \
+  top-floorplan=$(TOP)/floorplan.$(TOP_FLOORPLAN_KEY) top-place=$(TOP)/place.$(TOP_PLACE_KEY) top-cts=$(TOP)/cts.$(TOP_CTS_KEY) \
+  top-grt=$(TOP)/grt.$(TOP_GRT_KEY) top-route=$(TOP)/route.$(TOP_ROUTE_KEY) top-eco=$(TOP)/eco.$(TOP_ECO_KEY) \
+  top-final=$(TOP)/final.$(TOP_FINAL_KEY) top-gds=$(TOP)/gds.$(TOP_GDS_KEY) top-views=$(TOP)/views.$(TOP_VIEWS_KEY)
+
+.PHONY: handoff-views check-handoff-fails
 
 handoff: top-gds top-views lane-gds lane-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(LANE_GDS) $(LANE)/fau_lane.lef $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).lib $(LANE)/fau_lane_$(corner).spef) $(HANDOFF)
-	cp $(LANE_FINAL_NETLIST) $(HANDOFF)/fau_lane.v
-	cp $(TOP_GDS) $(HANDOFF)/fau_top.gds
-	cp $(TOP_VIEWS)/fau_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fau_top_$(corner).lib $(TOP_VIEWS)/fau_top_$(corner).spef) $(HANDOFF)
-	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/fau_top.v
-	$(foreach mode,func shift,$(call lane_mode_sdc,$(mode));)
-	$(foreach mode,func shift,$(call top_mode_sdc,$(mode));)
-	ls $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	$(HANDOFF_SCRIPT) inputs $(HANDOFF_INPUTS)
+	$(HANDOFF_SCRIPT) views --level fau_lane $(foreach corner,$(CORNERS),--log $(corner)=$(LANE)/views_$(corner).log)
+	$(HANDOFF_SCRIPT) views --level fau_top $(foreach corner,$(CORNERS),--log $(corner)=$(TOP_VIEWS)/views_$(corner).log)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(addprefix $(HANDOFF)/,gds netlist sdc lef lib spef reports/timing reports/flat reports/clocks) $(HANDOFF_WORK)
+	$(HANDOFF_SCRIPT) provenance $(HANDOFF_RUNS) --out $(HANDOFF_WORK)/provenance.txt
+	cp $(LANE_GDS) $(HANDOFF)/gds/fau_lane.gds
+	cp $(TOP_GDS) $(HANDOFF)/gds/fau_top.gds
+	$(HANDOFF_SCRIPT) gds --top $(HANDOFF)/gds/fau_top.gds --partition $(HANDOFF)/gds/fau_lane.gds --out $(HANDOFF)/reports/gds.rpt
+	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/netlist/fau_top.v
+	cp $(LANE_FINAL_NETLIST) $(HANDOFF)/netlist/fau_lane.v
+	NETLIST_DB=$(LANE_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_WORK)/fau_lane_supplies.v \
+	  $(call route_script,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_fau_lane.log)
+	NETLIST_DB=$(TOP_ECO_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_WORK)/fau_top_supplies.v \
+	  $(call route_script,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_fau_top.log)
+	cat $(HANDOFF_WORK)/fau_lane_supplies.v $(HANDOFF_WORK)/fau_top_supplies.v > $(HANDOFF)/netlist/fau_top_lvs.v
+	$(HANDOFF_SCRIPT) netlist --netlist $(HANDOFF)/netlist/fau_top_lvs.v --modules fau_lane fau_top
+	$(foreach mode,func shift,$(call lane_mode_sdc,$(mode)) || exit 1;)
+	$(foreach mode,func shift,$(call top_mode_sdc,$(mode)) || exit 1;)
+	cp $(LANE)/fau_lane.lef $(TOP_VIEWS)/fau_top.lef $(HANDOFF)/lef
+	cp $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).lib $(TOP_VIEWS)/fau_top_$(corner).lib) $(HANDOFF)/lib
+	cp $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).spef $(TOP_VIEWS)/fau_top_$(corner).spef) $(HANDOFF)/spef
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_$(mode)_SDC)) \
+	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(HANDOFF_WORK)/fau_top_$(mode).sdc;)
+	$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(call lane_timing,$(mode),$(corner)) || exit 1;))
+	$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(call top_timing,$(mode),$(corner)) || exit 1;))
+	grep -h '^timing:' $(HANDOFF_WORK)/timing_*.log
+	$(HANDOFF_SCRIPT) timing $(HANDOFF_RUNS) --reports $(HANDOFF)/reports/timing --out $(HANDOFF)/reports/timing/summary.rpt
+	$(HANDOFF_SCRIPT) flat --flat $(TOP_FLAT) --out $(HANDOFF)/reports/flat
+	$(HANDOFF_SCRIPT) clocks --flat $(TOP_FLAT) $(HANDOFF_RUNS) --out $(HANDOFF)/reports/clocks
+	$(HANDOFF_SCRIPT) ir $(HANDOFF_RUNS) --out $(HANDOFF)/reports/ir.rpt
+	$(HANDOFF_SCRIPT) power $(HANDOFF_RUNS) --limits signoff/fau_top.limits.toml --out $(HANDOFF)/reports/power.rpt
+	$(HANDOFF_SCRIPT) manifest --root $(HANDOFF) $(HANDOFF_RUNS) --provenance $(HANDOFF_WORK)/provenance.txt \
+	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) --out $(HANDOFF)/manifest.txt
+
+# the hand-off's own checks on bad inputs: a view made from constraints with
+# port drivers, an input that is missing, and a build file that differs from
+# the one that the sign-off run read
+HANDOFF_FAILS := $(BUILD)/handoff_fails
+
+check-handoff-fails:
+	rm -rf $(HANDOFF_FAILS)
+	mkdir -p $(HANDOFF_FAILS)/run
+	sed 's|^read $(LANE)/fau_lane_views.sdc|read $(LANE_FUNC_SDC)|' $(LANE)/views_slow.log > $(HANDOFF_FAILS)/views_slow.log
+	! $(HANDOFF_SCRIPT) views --level fau_lane --log slow=$(HANDOFF_FAILS)/views_slow.log \
+	  --log typical=$(LANE)/views_typical.log --log fast=$(LANE)/views_fast.log > $(HANDOFF_FAILS)/views.log 2>&1
+	grep -q 'FAIL views: .*made with port drivers' $(HANDOFF_FAILS)/views.log
+	! $(HANDOFF_SCRIPT) inputs $(LANE_GDS) $(HANDOFF_FAILS)/absent.gds > $(HANDOFF_FAILS)/inputs.log 2>&1
+	grep -q 'missing $(HANDOFF_FAILS)/absent.gds' $(HANDOFF_FAILS)/inputs.log
+	sed 's|"\($(LANE_GDS)\)": "[0-9a-f]*"|"\1": "0"|' $(LANE_SIGNOFF)/report.json > $(HANDOFF_FAILS)/run/report.json
+	! cmp -s $(LANE_SIGNOFF)/report.json $(HANDOFF_FAILS)/run/report.json
+	! $(HANDOFF_SCRIPT) provenance --run fau_lane=$(HANDOFF_FAILS)/run --out $(HANDOFF_FAILS)/provenance.txt > $(HANDOFF_FAILS)/provenance.log 2>&1
+	grep -q 'fau_lane.gds differs' $(HANDOFF_FAILS)/provenance.log
 
 # the routed top in sixteen colours
 top-routed-image: top-final

@@ -13,9 +13,10 @@ one hardened lane partition (`fau_lane`) and a top (`fau_top`) with sixteen
 
 The design is specified in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the plan review with its covering tests in
-`doc/design_review.rst`. The tools and the step each one runs are listed in
-`tools/README.rst`. Run records are in `runs/`, with one line per run in
-`runs/runs.csv`.
+`doc/design_review.rst`. `doc/integration.rst` is the manual for the chip
+that takes the block as a hard macro. The tools and the step each one runs are
+listed in `tools/README.rst`. Run records are in `runs/`, with one line per
+run in `runs/runs.csv`.
 
 ## Status
 
@@ -115,7 +116,9 @@ synthesized netlist.
 | `make signoff` | both levels from a clean checkout to GDS, the project's own checks, and the whole sign-off of the partition and then of the top |
 | `make lane-signoff` | the partition to GDS, its own clock, cell and scan checks, and its whole sign-off |
 | `make top-signoff` | the top to GDS, flat timing and clocks across the hierarchy, cell share, utilization, channels, scan shift, and its whole sign-off |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, and the SDC of both modes |
+| `make handoff` | after `make signoff` on the same commit: the top's views, then the hand-off set of both levels in `build/handoff` (GDS, netlists, the SDC of both modes, LEF, Liberty and SPEF for each corner, timing, clock, IR and power reports, and a manifest with every file's checksum) |
+| `make handoff-views` | the same set from a finished build, building nothing; fails on a missing input or on a build file that differs from the one the sign-off runs read |
+| `make check-handoff-fails` | the hand-off's checks on bad inputs |
 | `make check-reset` | the short four-state simulation: no control output unknown after both resets |
 
 `build/` holds every result. Point it at a folder outside the checkout
