@@ -516,9 +516,10 @@ check-top-scan-fails: top-final
 TOP_SIGNOFF ?= $(BUILD)/signoff/fau_top
 
 .PHONY: top-signoff
-# the own checks run to their end and the sign-off command runs after them
-# whatever they find; the target fails when any of them does
-TOP_OWN_CHECKS := check-top-flat check-top-clocks check-top-cells check-channels check-top-scan
+# the own checks and the hold-class report run to their end and the
+# sign-off command runs after them whatever they find; the target fails when
+# any of them does
+TOP_OWN_CHECKS := check-top-flat check-top-clocks check-top-cells check-channels check-top-scan top-hold-classes
 
 top-signoff: top-gds
 	status=0; \

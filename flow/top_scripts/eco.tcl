@@ -54,8 +54,8 @@ remove_fillers
 global_route -start_incremental
 
 # the clock groups matched once more, on the extracted wires
-# Matched on global-route estimates, the groups came out up to 30 ps apart
-# on the extracted wires: the partitions' registers 21 ps behind the top's,
+# Matched on global-route estimates, the groups came out up to 35 ps apart
+# on the extracted wires, the partitions' registers 28 ps behind the top's,
 # which every input bit of theirs paid for in hold buffers.
 source [file join [file dirname [info script]] clock_groups.tcl]
 set_mode func
@@ -83,8 +83,9 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # slew and load in both modes
 # The layout flow repairs with the scan inputs held constant, so it leaves
 # the partitions' chain inputs as the port buffers at the north edge drive
-# them, up to 260 um away.
-repair_design
+# them, up to 260 um away. On such a wire the sign-off extraction gave a slew
+# 19% above this one's (337 against 284 ps), hence the margin.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
