@@ -380,7 +380,8 @@ configuration registers act on the core only through a transfer.
 
 CTRL reads 0 in bits 0 and 1 when no handshake is busy, and bit 8 is 1 from
 the time the hclk side sees the core domain in reset until it sees it leave
-reset. LANE_INFO gives the offset applied to the shifter, the logical lane of
+reset. STATUS bit 16 + i is 1 while lane i has an entry in the lane order.
+LANE_INFO gives the offset applied to the shifter, the logical lane of
 the lane's order entry (0 without an entry), the read delay (2 to 127) and the
 tracked pilot phase. The snapshot registers read 0 after a core reset until the
 first snapshot.
@@ -481,7 +482,9 @@ while the partition is in reset.
      - out
      - 128
      - clk_core
-     - shifter output register (edge 4), zero while flushed
+     - shifter output register (edge 4), zero while flushed, free for the
+       first pop after a flush and from a pop that found the FIFO empty until
+       the next flush
    * - offset_value
      - in
      - 3
@@ -560,8 +563,8 @@ while the partition is in reset.
 
 The 130 lane pins are on the partition's west side, and ``clk_core`` and
 ``clk_half`` are on adjacent pins. ``desc_*`` fields are valid while
-``desc_valid`` is 1. ``cfg_*`` change only at a clk_qtr edge, which is also a
-clk_core edge.
+``desc_valid`` is 1 and free while it is 0. ``cfg_*`` change only at a clk_qtr
+edge, which is also a clk_core edge.
 
 Requests that meet
 ==================

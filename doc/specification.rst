@@ -326,7 +326,14 @@ On every pop the shifter output becomes the low 128 bits of
 gives the held word whole. The shifter always waits for the word after the held
 one, whatever the offset, so its delay does not change when the offset does.
 ``offset_value`` is applied at the pop. The first pop after a flush only loads
-the held word, and the output stays zero. ``sym_data`` is the output register.
+the held word. ``sym_data`` is the output register. It is zero while the lane is
+flushed, and its value is free in two cases that never reach ``fec_data`` with
+``fec_valid`` high:
+
+* the word completed by the first pop after a flush, which lies before push
+  index 0 and so in no block of the lane, and
+* every word from a pop that found the FIFO empty until the next flush, which
+  the top makes after every underrun.
 
 Marker search
 -------------
@@ -352,7 +359,8 @@ Descriptor check
 At each clk_half edge at which the token register's new flag is 1, the token's
 complement, type code and CRC are checked. A good token gives ``desc_valid``
 for one clk_half cycle with its fields. A bad one gives ``desc_drop`` for one
-clk_half cycle and has no other effect.
+clk_half cycle and has no other effect. The fields are free while
+``desc_valid`` is 0, and the tracker reads them only with it.
 
 Pilot correlator
 ----------------
@@ -539,9 +547,12 @@ first word is read (read address at edge 6) before its token reaches the
 tracker (edge 7), so the change cannot wait until the block is known to start a
 frame. When the latest lane moves earlier by D words, D words of every lane are
 skipped. When it moves later by D words, the next D read slots repeat words,
-and ``fec_valid`` is low for them. ``fec_aligned`` is low from the change until
-a frame start, after the switch, whose order is known. Lanes that are not in
-the order follow their skews at once.
+and ``fec_valid`` is low for them. Repeats still owed at a change carry over,
+so a later move adds to them and an earlier one pays them back before any word
+is skipped. The count owed is capped at 127, because the reads lag the writes
+by at most 127 words and no lane can owe more. ``fec_aligned`` is low from the
+change until a frame start, after the switch, whose order is known. Lanes that
+are not in the order follow their skews at once.
 
 A frame start of the old latest lane can fall one word before the new latest
 lane's block start, so that both come due on one clk_half edge. The frame
@@ -561,6 +572,37 @@ latest aligned lane and ``fec_frame_start`` the first word of its
 1 when all eight lanes are present, locked and aligned, the order is known, and
 the configuration has been in force since a frame start. Every ``fec_*``
 output comes straight from an east output register.
+
+Lanes beyond the window
+-----------------------
+
+Locked lanes whose blocks arrive more than 125 words apart cannot all be
+aligned. The tracker still takes the latest locked lane as the reference and
+refuses every lane more than 125 words ahead of it, even when the refused lanes
+are the majority. The refusal starts at the switch to that lane.
+
+A refused lane stays present and locked, and no counter counts the refusal. It
+reads at delay 2, which LANE_INFO shows. It takes no part in the decisions at
+the reference lane's frame starts while no further switch waits, so the first
+of them with a known order removes its order entry. While it keeps the entry,
+its logical lane of ``fec_data`` carries words that are not aligned with the
+other lanes, and their value is free. ``fec_aligned`` is low from the switch
+on, as after every change of the latest lane, and cannot rise while a lane is
+refused, because it needs all eight lanes in the order. ``fec_block_start`` and
+``fec_frame_start`` mark the reference lane's blocks as before.
+
+Moves that add up to more than 127 words before their repeats are paid reach
+the cap, so ``fec_valid`` is low from the first switch until 127 read slots
+after the last. For example, moves of 100 words each at block starts 36 words
+apart keep ``fec_valid`` low for 36 + 127 = 163 slots.
+
+The block recovers by itself once the locked lanes lie within 125 words of each
+other again, for example when the far lane is lost, disabled through
+LANE_ENABLE or relocks elsewhere. The latest lane then moves earlier, the
+refused lanes follow their new skews at once and rejoin the order at the next
+frame start with a known order, and ``fec_aligned`` rises at the first such
+frame start with all eight lanes. Software sees a refused lane in STATUS as
+locked and, once its entry is gone, not aligned.
 
 Statistics and configuration
 ----------------------------

@@ -23,6 +23,7 @@ package fau_model_pkg;
   // alignment limits and latency
   localparam int MAX_SKEW = 125;
   localparam int WINDOW_WORDS = 128;
+  localparam int REPEAT_LIMIT = 127;
   localparam int LATENCY_LATEST_COPY = 10;
   localparam int LATENCY_AHEAD = 11;
   localparam int OUTPUT_AFTER_NEXT_WORD = 8;
@@ -159,6 +160,19 @@ package fau_model_pkg;
     block_low = int'(payload[11:9]);
     position = int'(payload[8:0]);
     return 1;
+  endfunction
+
+  // read slots still owed as repeats after the latest lane moves later (move > 0) or earlier
+  function automatic int owed_repeats(input int owed, input int move);
+    int total;
+    total = owed + move;
+    if (total < 0) begin
+      return 0;
+    end
+    if (total > REPEAT_LIMIT) begin
+      return REPEAT_LIMIT;
+    end
+    return total;
   endfunction
 
   // expected latency of a lane's block-first word with continuous valid

@@ -182,6 +182,8 @@ module fau_tb;
   longint valid_aligned_cycles;
   int missing_slots;
   int missing_run;
+  bit beyond_window;
+  int runs_seen[$];
   int slots_since_reset;
   int skipped_words[LANES];
   int latency_figure;
@@ -238,6 +240,7 @@ module fau_tb;
     valid_aligned_cycles = 0;
     missing_slots = 0;
     missing_run = 0;
+    beyond_window = 0;
     slots_since_reset = 0;
     latency_figure = 0;
     latency_checks = 0;
@@ -468,6 +471,7 @@ module fau_tb;
   function automatic int expected_read_delay(input int lane, input int block, input bit considered[LANES]);
     int newest;
     int adjusted;
+    int delay;
     newest = -1;
     for (int other = 0; other < LANES; other++) begin
       if (considered[other]) begin
@@ -481,7 +485,9 @@ module fau_tb;
     if (adjusted < 0 || newest < 0) begin
       return -1;
     end
-    return 2 + schedule_count[history_slot(newest)] - schedule_count[history_slot(adjusted)];
+    // a refused lane reads at the latest lane's delay
+    delay = 2 + schedule_count[history_slot(newest)] - schedule_count[history_slot(adjusted)];
+    return delay > 2 + MAX_SKEW ? 2 : delay;
   endfunction
 
   // first scheduled edge after an arrival, up to a limit, or -1
@@ -582,18 +588,12 @@ module fau_tb;
     int block;
     int first;
     int second;
-    // the block before the newest that every lane has sent, whose schedule counts are all known
-    block = newest_block[0];
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (newest_block[lane] < block) begin
-        block = newest_block[lane];
-      end
-    end
-    block = block - 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      first = adjusted_arrival(lane, block);
       for (int other = 0; other < LANES; other++) begin
-        second = adjusted_arrival(other, block);
+        // the block before the newest that both lanes have sent, whose schedule counts are known
+        block = (newest_block[lane] < newest_block[other] ? newest_block[lane] : newest_block[other]) - 1;
+        first = block < 0 ? -1 : adjusted_arrival(lane, block);
+        second = block < 0 ? -1 : adjusted_arrival(other, block);
         if (first >= 0 && second > first && schedule_count[history_slot(second)] - schedule_count[history_slot(first)] == words) begin
           return 1;
         end
@@ -684,11 +684,14 @@ module fau_tb;
           map_pending[k] = 1;
         end
       end
-      if (missing_run == WINDOW_WORDS) begin
+      if (missing_run == WINDOW_WORDS && !beyond_window) begin
         fail($sformatf("fec_valid low in %0d scheduled slots in a row, a whole window", WINDOW_WORDS));
       end
     end else if (expected_slot) begin
-      if (missing_run > 0 && !lane_distance(missing_run)) begin
+      // moves past the window are checked by their test against the owed repeats
+      if (missing_run > 0 && beyond_window) begin
+        runs_seen.push_back(missing_run);
+      end else if (missing_run > 0 && !lane_distance(missing_run)) begin
         fail($sformatf("fec_valid low in %0d scheduled slots in a row, which is the distance of no two lanes", missing_run));
       end
       missing_run = 0;

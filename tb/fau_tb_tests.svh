@@ -288,7 +288,7 @@
     end
   endtask
 
-  // skew 125 is aligned, 126 is refused
+  // skew 125 is aligned, 126 is refused, and lanes further apart than the window
   task automatic test_skew();
     int rises;
     stream.frame_length = 2;
@@ -323,6 +323,67 @@
     end
     check_statistics("skew 126");
     check_status(8'hFF, 8'hFF, 8'hFB, 1'b0, 1'b1, "skew 126");
+    beyond_window_moves();
+  endtask
+
+  // Lanes 0 to 5 lie 200 to 225 words ahead of lane 7 and lane 6 100 ahead, so the window
+  // holds lanes 0 to 6 or lanes 6 and 7, never all eight. Lanes 6 and 7 return together after a
+  // marker of lane 7: lane 6 locks first, and lane 7 locks before the switch to lane 6, so the
+  // switch to lane 7 follows at its next block start, while repeats of the first move are still
+  // owed. Lane 7 is then lost and comes back within the window.
+  task automatic beyond_window_moves();
+    int earliest;
+    int first_move;
+    int second_move;
+    int between;
+    int expected_run;
+    earliest = random.range(0, 5);
+    for (int lane = 0; lane < 6; lane++) begin
+      skew_of[lane] = lane == earliest ? 200 : 200 + random.range(0, 25);
+    end
+    skew_of[6] = 100;
+    skew_of[7] = 0;
+    restart_traffic(RESET_EDGES, 0, 0);
+    set_fault(6, 1);
+    set_fault(7, 1);
+    blocked_from[6] = 0;
+    blocked_from[7] = 0;
+    wait_core(10 * BLOCK_WORDS);
+    bus_snapshot("lanes 0 to 5");
+    check_status(8'h3F, 8'h3F, 8'h3F, 1'b0, 1'b1, "lanes 0 to 5");
+
+    first_move = skew_of[earliest] - skew_of[6];
+    second_move = skew_of[6] - skew_of[7];
+    between = second_move % BLOCK_WORDS;
+    expected_run = between + owed_repeats(owed_repeats(0, first_move) - between, second_move);
+    wait_marker(7, newest_block[7] + 1);
+    runs_seen.delete();
+    beyond_window = 1;
+    set_fault(6, 0);
+    set_fault(7, 0);
+    wait_core(8 * BLOCK_WORDS);
+    beyond_window = 0;
+    if (runs_seen.size() != 1 || runs_seen[0] != expected_run) begin
+      fail($sformatf("%0d runs of fec_valid low after moves of %0d and %0d words %0d apart, the first of %0d slots, expected one of %0d",
+                     runs_seen.size(), first_move, second_move, between, runs_seen.size() > 0 ? runs_seen[0] : 0, expected_run));
+    end
+    bus_snapshot("lanes 0 to 5 refused");
+    check_status(8'hFF, 8'hFF, 8'hC0, 1'b0, 1'b1, "lanes 0 to 5 refused");
+    check_lane_info(0, "lanes 0 to 5 refused");
+    check_statistics("lanes 0 to 5 refused");
+
+    set_fault(7, 1);
+    wait_core(3 * BLOCK_WORDS);
+    bus_snapshot("lane 7 lost");
+    check_status(8'h7F, 8'h7F, 8'h7F, 1'b0, 1'b1, "lane 7 lost");
+    stream.move_lane(7, 110, 0);
+    skew_of[7] = 110;
+    set_fault(7, 0);
+    wait_aligned(3000, "lane 7 back within the window");
+    wait_core(4 * BLOCK_WORDS);
+    check_statistics("lane 7 back within the window");
+    check_steady_status("lane 7 back within the window");
+    check_lane_info(0, "lane 7 back within the window");
   endtask
 
   // bad tokens and false sync words never move a boundary; a lost frame token is filled by elimination

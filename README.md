@@ -75,16 +75,17 @@ which carries a 10% derate, so they are estimates there.
 
 ## Known weaknesses
 
-- Three mutants of the partition survive with reasons: the FIFO's
-  `head_valid` stuck at 1 and the shifter's `held_valid` never flushed change
-  only words that are never read while a lane is absent (visible at the
-  partition's `sym_data` port, which only a bench of the partition alone
-  could observe), and `desc_count` loaded on every clk_half edge differs only
-  while `desc_valid` is low, where the interface leaves it free. One top
-  mutant survives: the saturation value of the window's owed repeats (127)
-  is reached only by two later moves of the latest lane with lanes more than
-  125 words apart; the specification gives no cap for that case, and the
-  RTL caps the owed repeats at 127.
+- Three mutants of the partition survive, and each changes only a value that
+  the specification leaves free (Lane partition, Symbol shifter and
+  Descriptor check). The FIFO's `head_valid` stuck at 1 changes `sym_data`
+  only from a pop that found the FIFO empty until the flush that follows. The
+  shifter's `held_valid` never cleared changes only the word completed by the
+  first pop after a flush, which lies before push index 0. `desc_count`
+  loaded on every clk_half edge differs only while `desc_valid` is low.
+- The latest locked lane sets the alignment even when it stands alone, so a
+  single lane locked more than 125 words later than the others refuses all
+  of them until it is lost or disabled (specification, Lanes beyond the
+  window).
 - The top's layout flow turns off the router's repair of nets into and over
   the partitions against crosstalk noise (`tools/README.rst`), because no
   limit asks for it and it made the top unroutable. Crosstalk glitches on
