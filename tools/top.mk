@@ -31,7 +31,11 @@ TOP_TYPICAL_LIBS := $(TYPICAL_LIBS) $(MEMORY_LIB) $(LANE_VIEWS)/fau_lane_typical
 TOP_FAST_LIBS := $(FAST_LIBS) $(MEMORY_LIB) $(LANE_VIEWS)/fau_lane_fast.lib
 TOP_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(LANE_VIEWS)/fau_lane.lef
 
-TOP_SYNTH_KEY := $(call key,$(TOP_RTL) tools/top_synth.tcl tools/top.mk $(TOP_FUNC_SDC) $(LANE_VIEWS)/fau_lane_slow.lib,)
+# The partition's views enter the key by their own stage key, which is known
+# before they exist. Taken by content, a clean build read the key once
+# without them and once with them, and rebuilt the top behind its GDS.
+TOP_SYNTH_KEY := $(call key,$(TOP_RTL) tools/top_synth.tcl tools/top.mk $(TOP_FUNC_SDC) \
+  $(if $(LANE_VIEWS_DONE),,$(LANE_VIEWS)/fau_lane_slow.lib),$(LANE_VIEWS_DONE))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_CONFIG) $(addprefix $(TOP_FLOW_SCRIPTS)/,outline.tcl floorplan.tcl plan.tcl pdn.tcl \
   flow_constraints.tcl open_gates.tcl) flow/scripts/scan_swap.tcl tools/top_floorplan.tcl,$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call key,$(addprefix $(TOP_FLOW_SCRIPTS)/,bands.tcl scan_stitch.tcl) flow/scripts/export.tcl,$(TOP_FLOORPLAN_KEY))
