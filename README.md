@@ -86,6 +86,23 @@ which carries a 10% derate, so they are estimates there.
   single lane locked more than 125 words later than the others refuses all
   of them until it is lost or disabled (specification, Lanes beyond the
   window).
+- A refused lane keeps its order entry until the next frame start with a
+  known order, and is read at delay 2 meanwhile, so its logical lane of
+  `fec_data` carries unaligned words (free by the specification) while
+  `fec_aligned` is low. Three switches of the latest lane in quick
+  succession can bring a refused lane back into a frame-start decision, and
+  LANE_INFO shows a refused lane's read delay as 2, not its distance. These
+  follow from the RTL as frozen and are not changed.
+- Every lane input bit carries one hold buffer at the top (1,039 in all).
+  The input budget lets lane data change at the mean clock arrival itself,
+  and a port budget gets no credit for the derates on the clock path that
+  launch and capture share, 33 ps at FF in shift mode; without its buffer the
+  worst bit would miss by 14 ps in shift (run record top_route_11).
+- The memories lead their read-data registers by 90 ps at SS. At that lead
+  neither the memory inputs nor the read data need hold buffers, but the
+  memory-input hold at FF and the read-data hold at SS are lower than in
+  earlier layouts, whose memory inputs had 2,036 hold buffers (run record
+  top_route_11).
 - The top's layout flow turns off the router's repair of nets into and over
   the partitions against crosstalk noise (`tools/README.rst`), because no
   limit asks for it and it made the top unroutable. Crosstalk glitches on
@@ -132,8 +149,10 @@ own scripts cover what it does not measure: scan shift through every chain of
 the routed netlists (`scripts/scan_shift.py`), flat timing and clock figures
 across the hierarchy (`scripts/flat_timing.tcl`, `scripts/flat_clocks.tcl`),
 the SLVT share and utilization (`scripts/check_cells.py`), channels
-(`scripts/check_channels.py`) and the hold buffers on the memory inputs
-(`scripts/count_hold_buffers.py`, a count with no limit). Each check
+(`scripts/check_channels.py`) and the hold buffers, counted on the memory
+inputs (`scripts/count_hold_buffers.py`) and sorted by path class with the
+clock arrival difference each class covers (`make top-hold-classes`,
+`scripts/hold_classes.tcl`); these two are reports with no limit. Each check
 with a limit is seen to fail on a bad input by its `-fails` target.
 
 ## Tools
