@@ -10,10 +10,10 @@ are placed and routed inside it, so the chip sees only the pins of
 interface specification.
 
 Every table of figures names in its title the run record that the figures
-come from. The layout is that of run top_route_10 for the top and
-lane_signoff_4 for the partition, signed off in runs top_signoff_6 and
-lane_signoff_7. Timing at the ports comes from the hand-off's own timing
-reports on the layout of top_route_10.
+come from. They all come from run signoff_2, which built the layouts of
+both levels from a clean checkout, ran the project's own checks on them and
+then the whole sign-off of the partition and of the top. Timing at the ports
+comes from the hand-off's own timing reports on the same layout.
 
 Hand-off set
 ============
@@ -82,7 +82,7 @@ east of those the crossbar and the output registers. The AHB-Lite slave, the
 configuration and the scan pins are in the north band, and the clock root
 and the dividers in the south band.
 
-.. list-table:: Outline (top_route_10)
+.. list-table:: Outline (signoff_2)
    :header-rows: 1
    :widths: 40 60
 
@@ -105,7 +105,7 @@ Every signal pin is a shape at the die edge, 0.192 um deep and 0.024 um wide,
 on the layer of that edge. Pins of one group are 0.192 um apart, which is
 four routing tracks.
 
-.. list-table:: Pin edges (top_route_10)
+.. list-table:: Pin edges (signoff_2)
    :header-rows: 1
    :widths: 12 8 10 70
 
@@ -154,7 +154,7 @@ strip. ``fec_data[128k+b]`` leaves the east edge at the height of
 ``lane_data[128k+b]``, so logical lane k of the FEC output sits in row k
 whatever physical lane carries it.
 
-.. list-table:: Lane rows, pin centres in um (top_route_10)
+.. list-table:: Lane rows, pin centres in um (signoff_2)
    :header-rows: 1
    :widths: 10 18 18 54
 
@@ -245,7 +245,7 @@ The figures below are measured across the hierarchy with the partitions read
 as netlists, from the clock pin to each register's clock pin, midway between
 the early and the late arrival.
 
-.. list-table:: Insertion delay across the hierarchy, ps (top_route_10)
+.. list-table:: Insertion delay across the hierarchy, ps (signoff_2)
    :header-rows: 1
    :widths: 14 10 12 22 12 10 20
 
@@ -259,55 +259,60 @@ the early and the late arrival.
    * - clk_core
      - SS
      - 26,089
-     - 439.5 to 511.4
-     - 477.5
-     - 71.9
+     - 427.4 to 475.2
+     - 455.7
+     - 47.8
      - 600, 100
    * - clk_core
      - FF
      - 26,089
-     - 252.9 to 290.3
-     - 272.0
-     - 37.4
+     - 242.6 to 276.5
+     - 262.2
+     - 33.9
      - 600, 100
    * - clk_half
      - SS
      - 1,332
-     - 458.7 to 488.5
-     - 477.1
-     - 29.8
+     - 427.7 to 465.2
+     - 451.5
+     - 37.5
      - 700, 100
    * - clk_half
      - FF
      - 1,332
-     - 262.5 to 283.4
-     - 275.1
-     - 20.9
+     - 246.1 to 272.3
+     - 262.0
+     - 26.2
      - 700, 100
    * - clk_qtr
      - SS
      - 1,260
-     - 450.1 to 476.9
-     - 474.6
-     - 26.8
+     - 425.0 to 451.1
+     - 448.6
+     - 26.1
      - 700, 100
    * - clk_qtr
      - FF
      - 1,260
-     - 250.1 to 268.5
-     - 265.9
-     - 18.4
+     - 235.6 to 253.2
+     - 250.4
+     - 17.6
      - 700, 100
 
 The largest gap between a divided clock's register and a clk_core register
-that it exchanges data with is 46.1 ps for clk_half and 22.2 ps for clk_qtr
-at SS, and 27.3 ps and 18.6 ps at FF, against a limit of 100 ps.
+that it exchanges data with is 26.5 ps for clk_half and 13.3 ps for clk_qtr
+at SS, and 16.2 ps and 23.3 ps at FF, against a limit of 100 ps.
+
+The sixteen memories take clk_core from a branch of their own off the trunk,
+which the tree builder builds with their 32 clock pins as its load. Their
+clock leads that of their read-data registers by about 90 ps at SS (79.8 to
+96.0 ps in signoff_2), and they are not among the registers counted above.
 
 hclk clocks only the top's registers, and scan_clk every register in shift
 mode. The sign-off run measures their mean arrival at the top's registers,
-where clk_core arrives a little earlier than at the partitions'.
+where clk_core arrives within 6 ps of its mean across the hierarchy.
 
-.. list-table:: Mean clock arrival at the top's registers, ps (top_signoff_6)
+.. list-table:: Mean clock arrival at the top's registers, ps (signoff_2)
    :header-rows: 1
    :widths: 20 16 16 16 16
 
@@ -318,19 +323,19 @@ where clk_core arrives a little earlier than at the partitions'.
      - FF
    * - clk_core
      - func
-     - 462.9
-     - 341.3
-     - 272.2
+     - 450.5
+     - 332.4
+     - 266.1
    * - hclk
      - func
-     - 656.9
-     - 489.1
-     - 391.1
+     - 670.1
+     - 498.6
+     - 398.8
    * - scan_clk
      - shift
-     - 721.6
-     - 518.9
-     - 401.4
+     - 708.3
+     - 511.2
+     - 397.8
 
 The Liberty views give setup and hold at each input, and the delay of each
 output, against the clock pin, with the insertion delay included. The chip
@@ -434,9 +439,10 @@ timing. No path runs from an input to an output.
 
 The slack left at each interface is the worst of its ports, from the top's
 timing with the partitions as their views. Setup is worst at SS and hold at
-FF.
+FF. Where two ports are named, the first has the worst setup and the second
+the worst hold.
 
-.. list-table:: Slack left at the interfaces, ps (top_route_10)
+.. list-table:: Slack left at the interfaces, ps (signoff_2)
    :header-rows: 1
    :widths: 32 10 15 15 28
 
@@ -447,50 +453,50 @@ FF.
      - Worst port
    * - lane inputs
      - func
-     - 104.9
-     - 55.7
+     - 130.9
+     - 43.4
      - lane_data
    * - fec outputs
      - func
-     - 127.5
-     - 50.0
-     - fec_data
+     - 194.9
+     - 32.0
+     - fec_aligned, fec_data
    * - scan_out
      - func
-     - 77.6
-     - 63.4
+     - 107.8
+     - 29.1
      - scan_out
    * - AHB-Lite inputs
      - func
-     - 170.7
-     - 29.8
+     - 72.7
+     - 35.1
      - ahb_hwdata
    * - AHB-Lite outputs
      - func
-     - 896.4
-     - 86.5
+     - 927.6
+     - 56.7
      - ahb_hrdata
    * - rst_n, hresetn
      - func
-     - 979.9, 2,457.8
+     - 979.5, 2,450.7
      - none
      -
    * - inputs
      - shift
-     - 5,645.8
-     - 26.1
-     - ahb_hwdata
+     - 5,568.4
+     - 19.4
+     - ahb_hwdata, scan_in
    * - outputs
      - shift
-     - 6,582.1
-     - 50.0
-     - scan_out, ahb_hrdata
+     - 6,589.1
+     - 27.6
+     - ahb_hrdata
 
 Inside the block every mode and corner has positive slack. Across the
-hierarchy the worst setup slack is +25.2 ps (func, SS) and the worst hold
-slack +13.4 ps (FF, both modes) in top_route_10. The sign-off run gives
-+39.0 ps setup at SS and +18.2 ps hold at FF for the top with the partitions
-as views (top_signoff_6).
+hierarchy the worst setup slack is +44.5 ps (func, SS) and the worst hold
+slack +13.4 ps (FF, both modes) in signoff_2. The sign-off run gives
++85.0 ps setup at SS (func) and +12.7 ps hold at FF (shift, +15.9 ps in func)
+for the top with the partitions as views.
 
 Scan
 ====
@@ -501,7 +507,7 @@ bits 16 to 19 the top's four. The kit's scan flops have only an inverted
 output, so a chain with an odd number of flops returns the complement of the
 bits shifted in.
 
-.. list-table:: Scan chains (top_route_10)
+.. list-table:: Scan chains (signoff_2)
    :header-rows: 1
    :widths: 30 30 14 26
 
@@ -557,7 +563,7 @@ in each partition, because the drops add. Each sign-off run takes its level's
 supply pins as ideal, the top's at the M9 straps and the partition's at its
 M6 pins, at 0.70 V.
 
-.. list-table:: Static IR drop at the workload (top_signoff_6, lane_signoff_7)
+.. list-table:: Static IR drop at the workload (signoff_2)
    :header-rows: 1
    :widths: 12 8 12 10 10 48
 
@@ -569,16 +575,16 @@ M6 pins, at 0.70 V.
      - Worst instance, place in um
    * - fau_top
      - VDD
-     - 1.04%
-     - 7.26
+     - 1.06%
+     - 7.40
      - 1.5%
-     - ``u_ram0_hi.u_macro_clock_driver`` (127.656, 290.79)
+     - ``clkbuf_leaf_30_clk_core_east`` (127.764, 148.23)
    * - fau_top
      - VSS
-     - 1.29%
-     - 9.00
+     - 1.10%
+     - 7.67
      - 1.5%
-     - ``u_ram5_hi.u_macro_clock_driver`` (127.818, 110.16)
+     - ``_27664_`` (230.877, 170.1)
    * - fau_lane
      - VDD
      - 0.28%
@@ -592,24 +598,25 @@ M6 pins, at 0.70 V.
      - 1.0%
      - ``clkbuf_0_clk_core`` (47.52, 14.58), in the partition
 
-The block therefore uses at most 1.32% of the 2.5% on VDD and 1.56% on VSS.
-The sum is an upper bound, because the top's worst point is a memory clock
-driver and not a partition pin. The chip has the remaining 1.18% on VDD and
-0.94% on VSS for its grid down to the M9 straps.
+The block therefore uses at most 1.34% of the 2.5% on VDD and 1.37% on VSS.
+The sum is an upper bound, because the top's worst points are a clock buffer
+beside the memory column and an inverter near the east edge, not partition
+pins. The chip has the remaining 1.16% on VDD and 1.13% on VSS for its grid
+down to the M9 straps.
 
 Each memory counts with 2 mW in power and IR drop beside what its Liberty
 view gives (32 mW for the sixteen), as the specification budgets. At the
 workload the Liberty view gives 5.53 mW a memory, so each counts with about
 7.5 mW.
 
-.. list-table:: Power at the workload, TT, func mode (top_signoff_6, lane_signoff_7)
+.. list-table:: Power at the workload, TT, func mode (signoff_2)
    :header-rows: 1
    :widths: 60 40
 
    * - Part
      - mW
    * - the top's own cells
-     - 20.06
+     - 19.29
    * - sixteen memories, from their Liberty view
      - 88.54
    * - sixteen memories, 2 mW each beside it
@@ -617,7 +624,7 @@ workload the Liberty view gives 5.53 mW a memory, so each counts with about
    * - eight partitions at 4.908 mW each
      - 39.27
    * - block
-     - 179.87
+     - 179.10
 
 The workload is the bench's ``+test=workload`` run of 7,083 ns at full
 throughput. Its activity comes from a simulation without cell delays, so
@@ -638,8 +645,9 @@ Estimates and what is not measured
   for it. No check measures crosstalk noise or its effect on delay, so
   glitches on those nets are not excluded.
 * The deck checks a fifth of the die's 10 um windows in each sign-off run
-  (144 windows of the top in top_signoff_6). A passing DRC covers that
-  sample.
+  (144 of the top's 720 windows in signoff_2). A passing DRC covers that
+  sample. The ``gds/fau_top.gds`` of the hand-off set is the file that the
+  sign-off run of signoff_2 checked.
 * The kit's extraction rules have one corner. The three SPEF files of a
   level carry the same resistances and capacitances, in files of their own so
   that each corner reads one.

@@ -41,3 +41,5 @@ top_signoff_5,fau_top,sign-off,39.1,0.0,18.2,0,0,5447,40763,top_signoff_5.rst
 lane_signoff_7,fau_lane,sign-off,40.7,0.0,13.3,0,0,1745,9297,lane_signoff_7.rst
 top_signoff_6,fau_top,sign-off,39.0,0.0,18.2,0,0,5447,40764,top_signoff_6.rst
 top_route_11,fau_top,last repair,44.5,0.0,13.4,0,0,5281,36239,top_route_11.rst
+signoff_1,both,make signoff (top drc/lvs not run: GDS missing),85.0,0.0,12.7,0,0,5026,36241,signoff_1.rst
+signoff_2,both,make signoff,85.0,0.0,12.7,0,0,5026,36241,signoff_2.rst

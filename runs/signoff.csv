@@ -15,16 +15,16 @@ fau_lane,timed_endpoints,18998
 fau_lane,wire_length_um,55175.2
 fau_top,bench_latency_cycles,11
 fau_top,bench_symbols_per_cycle,64
-fau_top,cell_area_um2,5447.03
+fau_top,cell_area_um2,5025.94
 fau_top,core_area_um2,69417.1
 fau_top,die_area_um2,70567.2
 fau_top,excepted_endpoints,160
 fau_top,exceptions,17
-fau_top,hold_slack_ns,0.018201
+fau_top,hold_slack_ns,0.012729
 fau_top,max_delays_ns,13.5
 fau_top,period_ns,1
-fau_top,power_mw,179.868
-fau_top,setup_slack_ns,0.039047
+fau_top,power_mw,179.103
+fau_top,setup_slack_ns,0.085046
 fau_top,synth_cells,25352
 fau_top,timed_endpoints,32473
-fau_top,wire_length_um,620597
+fau_top,wire_length_um,621743

@@ -20,11 +20,11 @@ run in `runs/runs.csv`.
 
 ## Status
 
-Both levels are routed to GDS at full size. `fau_lane` is signed off with
-SIGNOFF PASS in run `lane_signoff_7`, and `fau_top` with SIGNOFF PASS in run
-`top_signoff_6`, both on the RTL, bench and layout of commit 7fb0d9a. The
-pending list (`signoff/pending`) is empty, and the project's own checks pass
-on the final layouts (`top_route_10`).
+Both levels are built from a clean checkout to GDS at full size by one
+`make signoff` of commit fb87014 (run `signoff_2`), which gives SIGNOFF PASS
+for `fau_lane` and for `fau_top` and passes every own check of both levels.
+The pending list (`signoff/pending`) is empty. Release 1.0 has not been cut:
+its `signoff run --release` of both levels has not run yet.
 
 ## RTL freeze
 
@@ -38,37 +38,35 @@ from a sign-off report, the design review or a failing test. The partitions at
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 64 symbols per cycle | 64 | bench `+test=workload` |
-| latency of a block's latest lane | at most 11 cycles, the same in every lock state | 11 at most, 10 at the latest copy | every bench run |
-| bench | every run passes | 17 of 17 items | `top_signoff_6` |
-| line and branch coverage | at least 90% | partition 100% / 100%, top 99.4% / 99.1% | `lane_signoff_7`, `top_signoff_6` |
-| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 96.7% (100%) | `lane_signoff_7`, `top_signoff_6` |
-| partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 routed | `lane_ef_depth`, `lane_signoff_7` |
-| top cells | about 19,000 plus hold buffers | 25,352 after synthesis, 40,764 routed (taps and fill aside), of which 7,254 hold buffers, 2,038 of them on memory inputs | `top_signoff_6`, `top_route_10` |
-| partition setup / hold, func | 0 ps or more | +40.7 ps SS / +13.3 ps FF | `lane_signoff_7` |
-| top setup / hold, func | 0 ps or more | +39.0 ps SS / +18.2 ps FF | `top_signoff_6` |
-| top setup / hold, shift | 0 ps or more | +4,514 ps SS / +18.2 ps FF | `top_signoff_6` |
-| flat setup / hold across the hierarchy, func | 0 ps or more | +25.2 ps SS / +13.4 ps FF | `top_route_10` (own check) |
-| flat hold across the hierarchy, shift | 0 ps or more | +40.7 ps SS / +13.4 ps FF | `top_route_10` (own check) |
-| clk_core insertion, flat | at most 600 ps | 439.5 to 511.4 ps SS, 252.9 to 290.3 ps FF | `top_route_10` (own check) |
-| clk_half / clk_qtr insertion, flat | at most 700 ps | 488.5 / 476.9 ps SS | `top_route_10` (own check) |
-| skew per domain, flat | at most 100 ps | clk_core 71.9 ps SS, 37.4 ps FF; clk_half 29.8 ps; clk_qtr 26.8 ps | `top_route_10` (own check) |
-| divided clocks against clk_core | within 100 ps | 46.1 ps clk_half, 22.2 ps clk_qtr | `top_route_10` (own check) |
-| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top 33.7 ps | `lane_signoff_7`, `top_signoff_6` |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top 1.04% VDD, 1.29% VSS | `lane_signoff_7`, `top_signoff_6` |
-| SLVT share | at most 35% | partition 0.02%, top 1.4% | `lane_signoff_3`, `top_route_10` (own checks) |
-| partition utilization at the floorplan | 58% | 58.5% | `lane_place_1` |
-| channels between partitions | at most 12 um | 8.1 um | `top_route_10` (own check) |
-| outline | 5:4, taller than wide | 237.6 x 297.0 um | `top_signoff_6` |
-| R8: memory pins at SS and FF | setup and hold met | inputs: setup +312.0 ps SS, hold +122.7 ps SS / +33.9 ps FF; registers behind the read data: setup +723.5 ps SS, hold +82.7 ps SS / +123.8 ps FF | `top_route_10` (own flat check) |
+Every figure below comes from run `signoff_2` (`runs/signoff_2.rst`), the
+sign-off command's where no own check is named.
 
-The figures name the run records in `runs/`. The partition's layout is that of
-`lane_signoff_4` (RTL of 06f641c, unchanged in the partition since); its
-whole run on the RTL and bench of this commit is `lane_signoff_7`. The top's
-figures come from the layout of commit 7ca1acd, whose RTL, bench and flow this
-commit keeps.
+| target | limit | measured |
+|---|---|---|
+| throughput | 64 symbols per cycle | 64 (bench `+test=workload`) |
+| latency of a block's latest lane | at most 11 cycles, the same in every lock state | 11 |
+| bench | every run passes | partition 16 of 16, top 17 of 17 |
+| line and branch coverage | at least 90% | partition 100% / 100%, top 99.8% / 99.7% |
+| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 100% (100%) |
+| outline | 5:4, taller than wide; at most 70,568 um2 (top) and 2,775 um2 (partition) | 237.6 x 297.0 um, 70,567 um2; partition 98.82 x 28.08 um, 2,775 um2 |
+| partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 placed |
+| top cells | about 19,000 plus hold buffers | 25,352 after synthesis, 36,241 placed (taps and fill aside), of which 1,679 hold buffers, none on memory inputs (own report) |
+| partition setup / hold | 0 ps or more | +40.7 ps SS / +13.3 ps FF, both modes |
+| top setup / hold, func | 0 ps or more | +85.0 ps SS / +15.9 ps FF |
+| top setup / hold, shift | 0 ps or more | +4,345 ps SS / +12.7 ps FF |
+| flat setup / hold across the hierarchy, func | 0 ps or more | +44.5 ps SS / +13.4 ps FF (own check) |
+| flat hold across the hierarchy, shift | 0 ps or more | +27.5 ps SS / +13.4 ps FF (own check) |
+| clk_core insertion, flat | at most 600 ps | 427.4 to 475.2 ps SS, 242.6 to 276.5 ps FF (own check) |
+| clk_half / clk_qtr insertion, flat | at most 700 ps | 465.2 / 451.1 ps SS (own check) |
+| skew per domain, flat | at most 100 ps | clk_core 47.8 ps SS, 33.9 ps FF; clk_half 37.5 ps; clk_qtr 26.1 ps (own check) |
+| divided clocks against clk_core | within 100 ps | 26.5 ps clk_half, 13.3 ps clk_qtr (own check) |
+| clock pin slew, TT | at most 60 ps | partition 30.6 ps, top 35.0 ps |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.28%; top 1.06% VDD, 1.10% VSS |
+| power at the workload, TT | none | top 179.1 mW, of which 159.8 mW in the memories and partitions, with 2 mW assumed for each memory |
+| SLVT share | at most 35% | partition 0.02%, top 3.2% (own checks) |
+| partition utilization at the floorplan | 58% | 58.5% (`lane_place_1`) |
+| channels between partitions | at most 12 um | 8.1 um (own check) |
+| R8: memory pins at SS and FF | setup and hold met | inputs: setup +280.0 ps SS, hold +114.8 ps SS / +26.5 ps FF; registers behind the read data: setup +731.5 ps SS, hold +39.0 ps SS / +101.8 ps FF (own flat check) |
 
 Figures of the top rest in part on the SRAM's single typical Liberty view,
 which carries a 10% derate, so they are estimates there.
@@ -119,9 +117,10 @@ which carries a 10% derate, so they are estimates there.
 
 ## Building and checking
 
-The test command is `bash .ci/run`, which runs `make ci` in about 11 minutes
-(a fresh clone of commit 8d15a7e with an empty HOME, 677 s): the four-state
-reset check and its failing case, the lock,
+The test command is `bash .ci/run`, which runs `make ci` in about 12 minutes
+(a fresh clone of commit a508e46 with an empty HOME, 712 s): the check that
+the four tools are present, the four-state reset check and its failing case,
+the lock,
 design, bench, coverage and mutant checks of both levels (`signoff run
 --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement with its equivalence proof, early sign-off and floorplan,
