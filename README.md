@@ -48,7 +48,7 @@ sign-off command's where no own check is named.
 | bench | every run passes | partition 16 of 16, top 17 of 17 |
 | line and branch coverage | at least 90% | partition 100% / 100%, top 99.8% / 99.7% |
 | mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 100% (100%) |
-| outline | 5:4, taller than wide; at most 70,568 um2 (top) and 2,775 um2 (partition) | 237.6 x 297.0 um, 70,567 um2; partition 98.82 x 28.08 um, 2,775 um2 |
+| outline | 5:4, taller than wide; at most 70,568 um2 (top) and 2,775 um2 (partition) | 237.6 x 297.0 um, 70,567 um2; partition 98.82 x 28.08 um, 2,774.9 um2 |
 | partition cells | about 19,000 (plan estimate) | 6,893 after synthesis, 9,297 placed |
 | top cells | about 19,000 plus hold buffers | 25,352 after synthesis, 36,241 placed (taps and fill aside), of which 1,679 hold buffers, none on memory inputs (own report) |
 | partition setup / hold | 0 ps or more | +40.7 ps SS / +13.3 ps FF, both modes |
@@ -98,9 +98,10 @@ which carries a 10% derate, so they are estimates there.
   worst bit would miss by 14 ps in shift (run record top_route_11).
 - The memories lead their read-data registers by 90 ps at SS. At that lead
   neither the memory inputs nor the read data need hold buffers, but the
-  memory-input hold at FF and the read-data hold at SS are lower than in
-  earlier layouts, whose memory inputs had 2,036 hold buffers (run record
-  top_route_11).
+  memory-input hold at FF (+26.5 ps) and the read-data hold at SS
+  (+39.0 ps) are lower than in the layout of top_route_10 (+33.9 and
+  +82.7 ps), whose memory inputs had 2,036 hold buffers. No lead gives both
+  earlier figures without buffers (run record top_route_11).
 - The top's layout flow turns off the router's repair of nets into and over
   the partitions against crosstalk noise (`tools/README.rst`), because no
   limit asks for it and it made the top unroutable. Crosstalk glitches on
@@ -120,8 +121,7 @@ which carries a 10% derate, so they are estimates there.
 The test command is `bash .ci/run`, which runs `make ci` in about 12 minutes
 (a fresh clone of commit a508e46 with an empty HOME, 712 s): the check that
 the four tools are present, the four-state reset check and its failing case,
-the lock,
-design, bench, coverage and mutant checks of both levels (`signoff run
+the lock, design, bench, coverage and mutant checks of both levels (`signoff run
 --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement with its equivalence proof, early sign-off and floorplan,
 supply, macro and scan-chain checks, and the top's early sign-off on its
