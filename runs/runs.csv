@@ -43,3 +43,4 @@ top_signoff_6,fau_top,sign-off,39.0,0.0,18.2,0,0,5447,40764,top_signoff_6.rst
 top_route_11,fau_top,last repair,44.5,0.0,13.4,0,0,5281,36239,top_route_11.rst
 signoff_1,both,make signoff (top drc/lvs not run: GDS missing),85.0,0.0,12.7,0,0,5026,36241,signoff_1.rst
 signoff_2,both,make signoff,85.0,0.0,12.7,0,0,5026,36241,signoff_2.rst
+release_1,both,release runs,85.0,0.0,12.7,0,0,5026,36241,release_1.rst

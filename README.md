@@ -20,11 +20,13 @@ run in `runs/runs.csv`.
 
 ## Status
 
-Both levels are built from a clean checkout to GDS at full size by one
-`make signoff` of commit fb87014 (run `signoff_2`), which gives SIGNOFF PASS
-for `fau_lane` and for `fau_top` and passes every own check of both levels.
-The pending list (`signoff/pending`) is empty. Release 1.0 has not been cut:
-its `signoff run --release` of both levels has not run yet.
+Release 1.0 is commit fb87014. A fresh clone of it with an empty build
+folder ran `make signoff` (run `signoff_2`): both levels from synthesis to
+GDS, every own check, and SIGNOFF PASS for `fau_lane` and for `fau_top`.
+`make handoff` then built the hand-off set from that build, and the release
+runs of the sign-off command passed at both levels (run `release_1`). The
+pending list (`signoff/pending`) is empty. What stays open is listed under
+known weaknesses.
 
 ## RTL freeze
 
