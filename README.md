@@ -40,8 +40,9 @@ from a sign-off report, the design review or a failing test. The partitions at
 
 ## Targets and results
 
-Every figure below comes from run `signoff_2` (`runs/signoff_2.rst`), the
-sign-off command's where no own check is named.
+Every figure below comes from run `signoff_2` (`runs/signoff_2.rst`), one
+`make signoff` of commit fb87014 from a fresh clone, and is the sign-off
+command's where no own check or other run is named.
 
 | target | limit | measured |
 |---|---|---|
