@@ -351,8 +351,8 @@ Register map
      - LANE_INFO_i
      - RO, snapshot
      - 0
-     - [2:0] offset, [6:4] logical lane, [14:8] read delay, [21:16] pilot
-       phase
+     - [2:0] offset, [6:4] logical lane, [7] refused, [14:8] read delay,
+       [21:16] pilot phase
    * - 0x100 + 16i
      - LOCK_LOSS_i
      - RO, snapshot
@@ -383,7 +383,10 @@ the time the hclk side sees the core domain in reset until it sees it leave
 reset. STATUS bit 16 + i is 1 while lane i has an entry in the lane order.
 LANE_INFO gives the offset applied to the shifter, the logical lane of
 the lane's order entry (0 without an entry), the read delay (2 to 127) and the
-tracked pilot phase. The snapshot registers read 0 after a core reset until the
+tracked pilot phase. Its bit 7 is 1 while the lane is locked and refused,
+because its skew against the reference lies outside 0 to 125 words
+(specification, Lanes beyond the window), and its read delay then shows 2.
+Release 1.0 reads 0 in bit 7. The snapshot registers read 0 after a core reset until the
 first snapshot.
 
 Transfer and snapshot

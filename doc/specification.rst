@@ -515,16 +515,28 @@ shifter offset follows its latest good token, and in LOCKED it stays at the
 locked offset. The offsets go to the partitions' ``offset_value`` inputs
 through a clk_core stage.
 
-Among the locked lanes, the latest lane is the one with the largest origin,
-compared as signed 14-bit differences. Every locked lane gets
-skew_i = O_latest - O_i, and a lane whose skew exceeds 125 is refused and not
-aligned. A lane takes no part in the decision for the block of its first good
+Among the locked lanes the tracker takes one as the reference. For each
+locked lane c it counts the locked lanes i, c included, with
+0 <= O_c - O_i <= 125, the difference taken as a signed 14-bit number. The
+reference is the lane with the largest count. Among lanes with equal counts it
+is the latest of them, the one with the largest origin, compared as signed
+14-bit differences (lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7 are compared
+first, then the later of each pair, so that where tied lanes lie 8,192 words or
+more apart the choice follows that order). Every locked lane gets
+skew_i = O_ref - O_i, and a lane whose skew is negative or exceeds 125 is
+refused and not aligned. The reference is therefore the latest aligned lane.
+Where all locked lanes lie within 125 words of each other, every lane's count
+is the number of lanes at or behind it, so the reference is the latest locked
+lane and no lane is refused. Release 1.0 took the latest locked lane as the
+reference in every case (Lanes beyond the window).
+
+A lane takes no part in the decision for the block of its first good
 token after HUNT, because the first words of that block were shifted before
 the token's offset reached its shifter. It joins at the next decision. The lane order changes only at a frame start of the latest aligned
 lane, and the skews only as described below. That is its block whose token is
 ``TYPE_FRAME``, or, when that token was dropped, the block whose sequence
 number the other aligned lanes' ``TYPE_FRAME`` tokens carry. The decision is
-taken when the latest lane's token arrives, or, when it was dropped, when its
+taken when the reference's token arrives, or, when it was dropped, when its
 expected marker position has been written.
 
 At a frame start the tracker gathers the ``TYPE_FRAME`` tokens of the aligned
@@ -541,11 +553,12 @@ one has none with fewer than eight aligned) the previous order is kept and
 ``fec_aligned`` stays low until a frame start gives a known order. After reset
 the order is empty.
 
-When the latest lane changes, because it is lost or a later lane is regained,
-all skews move together at the new latest lane's next block start. A frame's
+When the reference changes, because it is lost, a later lane is regained or
+another group of lanes becomes the larger, all skews move together at the new
+reference's next block start. A frame's
 first word is read (read address at edge 6) before its token reaches the
 tracker (edge 7), so the change cannot wait until the block is known to start a
-frame. When the latest lane moves earlier by D words, D words of every lane are
+frame. When the reference moves earlier by D words, D words of every lane are
 skipped. When it moves later by D words, the next D read slots repeat words,
 and ``fec_valid`` is low for them. Repeats still owed at a change carry over,
 so a later move adds to them and an earlier one pays them back before any word
@@ -554,8 +567,8 @@ by at most 127 words and no lane can owe more. ``fec_aligned`` is low from the
 change until a frame start, after the switch, whose order is known. Lanes that
 are not in the order follow their skews at once.
 
-A frame start of the old latest lane can fall one word before the new latest
-lane's block start, so that both come due on one clk_half edge. The frame
+A frame start of the old reference can fall one word before the new
+reference's block start, so that both come due on one clk_half edge. The frame
 start then keeps its own decision beside the switch's: its order loads with
 its first word as above, and ``fec_aligned`` stays low, as the switch holds
 it.
@@ -577,19 +590,31 @@ Lanes beyond the window
 -----------------------
 
 Locked lanes whose blocks arrive more than 125 words apart cannot all be
-aligned. The tracker still takes the latest locked lane as the reference and
-refuses every lane more than 125 words ahead of it, even when the refused lanes
-are the majority. The refusal starts at the switch to that lane.
+aligned. The tracker aligns the largest group of locked lanes that fits in the
+window and refuses the others: the reference is the lane with the most locked
+lanes up to 125 words behind it (Lock and block tracker). A single lane locked
+far ahead of or behind seven others is therefore refused alone. Between groups
+of equal size, such as four and four lanes, the later group is aligned. The
+refusal starts at the switch to the reference.
 
-A refused lane stays present and locked, and no counter counts the refusal. It
-reads at delay 2, which LANE_INFO shows. It takes no part in the decisions at
-the reference lane's frame starts while no further switch waits, so the first
-of them with a known order removes its order entry. While it keeps the entry,
-its logical lane of ``fec_data`` carries words that are not aligned with the
-other lanes, and their value is free. ``fec_aligned`` is low from the switch
-on, as after every change of the latest lane, and cannot rise while a lane is
-refused, because it needs all eight lanes in the order. ``fec_block_start`` and
-``fec_frame_start`` mark the reference lane's blocks as before.
+A refused lane stays present and locked, and no counter counts the refusal.
+Bit 7 of its LANE_INFO register is 1 while it is locked and refused, and its
+read delay field shows 2, the delay at which it is read. It takes no part in
+the decisions at the reference's frame starts while no further switch waits,
+so the first of them with a known order removes its order entry. While it
+keeps the entry, its logical lane of ``fec_data`` carries words that are not
+aligned with the other lanes, and their value is free. ``fec_aligned`` is low
+from the switch on, as after every change of the reference, and cannot rise
+while a lane is refused, because it needs all eight lanes in the order.
+``fec_block_start`` and ``fec_frame_start`` mark the reference's blocks as
+before.
+
+The reference moves between groups when their sizes change, for example when
+lanes of the aligned group are lost until the other group is larger, and
+moves back when they are regained. Each move is a change of the reference as
+described under Lock and block tracker, with its skipped or repeated words,
+and the lanes of the group left behind are refused from the switch on. A lane
+that relocks at a new origin counts in the group that its new origin joins.
 
 Moves that add up to more than 127 words before their repeats are paid reach
 the cap, so ``fec_valid`` is low from the first switch until 127 read slots
@@ -597,12 +622,20 @@ after the last. For example, moves of 100 words each at block starts 36 words
 apart keep ``fec_valid`` low for 36 + 127 = 163 slots.
 
 The block recovers by itself once the locked lanes lie within 125 words of each
-other again, for example when the far lane is lost, disabled through
-LANE_ENABLE or relocks elsewhere. The latest lane then moves earlier, the
-refused lanes follow their new skews at once and rejoin the order at the next
+other again, for example when a far lane is lost, disabled through LANE_ENABLE
+or relocks within the window. A lane that comes within the window of the
+reference's group joins it with its skew at once, and the order at the next
 frame start with a known order, and ``fec_aligned`` rises at the first such
 frame start with all eight lanes. Software sees a refused lane in STATUS as
-locked and, once its entry is gone, not aligned.
+locked and, once its entry is gone, not aligned, and in LANE_INFO by its bit 7.
+
+Release 1.0 took the latest locked lane as the reference in every case, so a
+single lane locked more than 125 words later than the other seven refused all
+seven until it was lost or disabled, and LANE_INFO had no refused bit. The
+other behaviours of refused lanes are the same in both releases: a refused
+lane keeps its order entry until the next frame start with a known order and
+is read at delay 2 meanwhile, and three changes of the reference in quick
+succession can bring a refused lane back into a frame-start decision.
 
 Statistics and configuration
 ----------------------------
