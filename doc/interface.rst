@@ -208,7 +208,8 @@ latest copy's ``lane_valid`` was captured as 1 at edge n. The word then
 delivered is the shifted word completed by that valid word, so its first
 symbol was captured at the valid before. ``fec_valid`` is 0 for the first valid
 after reset, which only loads the held words, and for words repeated after the
-latest lane has moved later. ``fec_data``, ``fec_block_start`` and
+reference has moved later, up to 127 of them (specification, Lock and block
+tracker). ``fec_data``, ``fec_block_start`` and
 ``fec_frame_start`` are meaningful only while ``fec_valid`` is 1.
 
 ``fec_data`` holds zero for a logical lane that has no entry in the lane order
@@ -383,10 +384,13 @@ the time the hclk side sees the core domain in reset until it sees it leave
 reset. STATUS bit 16 + i is 1 while lane i has an entry in the lane order.
 LANE_INFO gives the offset applied to the shifter, the logical lane of
 the lane's order entry (0 without an entry), the read delay (2 to 127) and the
-tracked pilot phase. Its bit 7 is 1 while the lane is locked and refused,
-because its skew against the reference lies outside 0 to 125 words
-(specification, Lanes beyond the window), and its read delay then shows 2.
-Release 1.0 reads 0 in bit 7. The snapshot registers read 0 after a core reset until the
+tracked pilot phase. Its bit 7 is 1 while the lane is locked and refused by
+the reference in force, because its skew against that reference lies outside
+0 to 125 words, and its read delay then shows 2. The bit changes at the
+switches that move the read delays, and up to three clk_half cycles after a
+change of the lane's lock state, so one snapshot can show STATUS and bit 7 that
+far apart (specification, Lanes beyond the window). Release 1.0 reads 0 in
+bit 7. The snapshot registers read 0 after a core reset until the
 first snapshot.
 
 Transfer and snapshot

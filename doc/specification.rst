@@ -519,10 +519,15 @@ Among the locked lanes the tracker takes one as the reference. For each
 locked lane c it counts the locked lanes i, c included, with
 0 <= O_c - O_i <= 125, the difference taken as a signed 14-bit number. The
 reference is the lane with the largest count. Among lanes with equal counts it
-is the latest of them, the one with the largest origin, compared as signed
-14-bit differences (lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7 are compared
-first, then the later of each pair, so that where tied lanes lie 8,192 words or
-more apart the choice follows that order). Every locked lane gets
+is the latest of them, the one with the largest origin. The lanes meet in
+fixed pairs: lane 0 with 1, 2 with 3, 4 with 5 and 6 with 7, then the winner
+of 0 and 1 with the winner of 2 and 3, and the winner of 4 and 5 with the
+winner of 6 and 7, then the two winners. In each pair the higher-numbered
+side b replaces the lower-numbered side a when b's count is larger, or when
+the counts are equal and O_b - O_a, as a signed 14-bit number, lies in 1 to
+8,191. Equal origins therefore keep the lower-numbered lane, and where tied
+lanes lie 8,192 words or more apart the choice follows the pairs. Every
+locked lane gets
 skew_i = O_ref - O_i, and a lane whose skew is negative or exceeds 125 is
 refused and not aligned. The reference is therefore the latest aligned lane.
 Where all locked lanes lie within 125 words of each other, every lane's count
@@ -562,10 +567,20 @@ frame. When the reference moves earlier by D words, D words of every lane are
 skipped. When it moves later by D words, the next D read slots repeat words,
 and ``fec_valid`` is low for them. Repeats still owed at a change carry over,
 so a later move adds to them and an earlier one pays them back before any word
-is skipped. The count owed is capped at 127, because the reads lag the writes
-by at most 127 words and no lane can owe more. ``fec_aligned`` is low from the
-change until a frame start, after the switch, whose order is known. Lanes that
-are not in the order follow their skews at once.
+is skipped. The count owed is capped at 127, the largest read delay. A move to
+another group of lanes can be later by more than 127 words, and the words
+repeated beyond the 127th then go out with ``fec_valid`` high, while
+``fec_aligned`` is low. ``fec_aligned`` is low from the change until a frame
+start, after the switch, whose order is known. Lanes that are not in the order
+follow their skews at once.
+
+A switch is armed when the reference that the lanes give differs from the one
+in force and its next block start lies at least 4 words ahead of the next
+write. Once armed, it fires at that block start with the lanes, skews and
+order that it took when armed, even when the lanes change again before it
+fires. A change after the arming is handled by a further switch after it, so
+two lock changes a few words apart can give two switches, the second moving
+back.
 
 A frame start of the old reference can fall one word before the new
 reference's block start, so that both come due on one clk_half edge. The frame
@@ -599,7 +614,12 @@ refusal starts at the switch to the reference.
 
 A refused lane stays present and locked, and no counter counts the refusal.
 Bit 7 of its LANE_INFO register is 1 while it is locked and refused, and its
-read delay field shows 2, the delay at which it is read. It takes no part in
+read delay field shows 2, the delay at which it is read. The bit follows the
+reference in force, as the read delays do. It rises at the switch that
+refuses the lane, or, while no switch is armed, three clk_half cycles after
+the lane locks at an origin that the reference in force refuses. It falls one
+clk_half cycle after the lane leaves LOCKED, or at a switch to a reference
+that aligns it. It takes no part in
 the decisions at the reference's frame starts while no further switch waits,
 so the first of them with a known order removes its order entry. While it
 keeps the entry, its logical lane of ``fec_data`` carries words that are not
@@ -623,11 +643,15 @@ apart keep ``fec_valid`` low for 36 + 127 = 163 slots.
 
 The block recovers by itself once the locked lanes lie within 125 words of each
 other again, for example when a far lane is lost, disabled through LANE_ENABLE
-or relocks within the window. A lane that comes within the window of the
-reference's group joins it with its skew at once, and the order at the next
-frame start with a known order, and ``fec_aligned`` rises at the first such
-frame start with all eight lanes. Software sees a refused lane in STATUS as
-locked and, once its entry is gone, not aligned, and in LANE_INFO by its bit 7.
+or relocks within the window. A lane that relocks up to 125 words behind the
+reference joins its group with its skew at once and the order at the next
+frame start with a known order. A lane that relocks ahead of the reference and
+has at least the reference's count becomes the reference through a switch,
+which refuses the earliest lanes of the group when they lie more than 125
+words behind it. ``fec_aligned`` rises at the first frame start with all eight
+lanes aligned and a known order that is decided after the last switch.
+Software sees a refused lane in STATUS as locked and, once its entry is gone,
+not aligned, and in LANE_INFO by its bit 7.
 
 Release 1.0 took the latest locked lane as the reference in every case, so a
 single lane locked more than 125 words later than the other seven refused all
