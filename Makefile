@@ -305,7 +305,10 @@ TOP_GRT_KEY := $(call key,flow/fau_top/route.mk $(TOP_FLOW_SCRIPTS)/clock_retune
 TOP_ROUTE_KEY := $(call key,flow/fau_top/route.mk,$(TOP_GRT_KEY))
 TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
 TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ECO_KEY))
-TOP_GDS_KEY := $(call key,flow/scripts/gds_pins.py $(LANE_VIEWS)/fau_lane.gds,$(TOP_FINAL_KEY))
+# the partition's GDS enters the key by its stage key, as its views enter the
+# synthesis key
+LANE_GDS_DONE ?= $(LANE)/gds.$(LANE_GDS_KEY)
+TOP_GDS_KEY := $(call key,flow/scripts/gds_pins.py $(if $(LANE_GDS_DONE),,$(LANE_VIEWS)/fau_lane.gds),$(TOP_FINAL_KEY)$(LANE_GDS_DONE))
 
 top-cts: $(TOP)/cts.$(TOP_CTS_KEY)
 top-grt: $(TOP)/grt.$(TOP_GRT_KEY)
@@ -397,8 +400,8 @@ $(TOP)/final.$(TOP_FINAL_KEY): $(TOP)/eco.$(TOP_ECO_KEY)
 # the flow's GDS merge with the partitions' layouts, pin shapes copied to the
 # drawing datatype
 # The merge reads the partition's GDS, which its views do not need, so the
-# partition's own build is taken to GDS first (empty with LANE_VIEWS given).
-LANE_GDS_DONE ?= $(LANE)/gds.$(LANE_GDS_KEY)
+# partition's own build is taken to GDS first (LANE_GDS_DONE empty with
+# LANE_VIEWS given).
 
 $(TOP)/gds.$(TOP_GDS_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=eco
 $(TOP)/gds.$(TOP_GDS_KEY): $(TOP)/final.$(TOP_FINAL_KEY) $(LANE_GDS_DONE)
