@@ -318,13 +318,14 @@ top-final: $(TOP)/final.$(TOP_FINAL_KEY)
 top-gds: $(TOP)/gds.$(TOP_GDS_KEY)
 
 # timing of a saved stage of the top in one mode at one corner: $(1) stage,
-# $(2) database, $(3) mode, $(4) libraries, $(5) report name; the clock gates
+# $(2) database, $(3) mode, $(4) libraries, $(5) report name, $(6) folder
+# (the top's build folder if empty); the clock gates
 # are opened for the timer as in the flow
-top_report = mkdir -p $(TOP)/timing; \
+top_report = mkdir -p $(or $(6),$(TOP))/timing; \
   printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(3).sdc) $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) \
-    > $(TOP)/timing/$(5).sdc; \
-  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$(1) REPORT_DB=$(2) REPORT_SDC=$(TOP)/timing/$(5).sdc REPORT_LIBS="$(4)" \
-  REPORT_OUT=$(TOP)/timing/$(5) $(call route_script,flow/scripts/report_timing.tcl,$(TOP)/timing/$(5).log)
+    > $(or $(6),$(TOP))/timing/$(5).sdc; \
+  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$(1) REPORT_DB=$(2) REPORT_SDC=$(or $(6),$(TOP))/timing/$(5).sdc REPORT_LIBS="$(4)" \
+  REPORT_OUT=$(or $(6),$(TOP))/timing/$(5) $(call route_script,flow/scripts/report_timing.tcl,$(or $(6),$(TOP))/timing/$(5).log)
 
 # trunks, branch trees, memories on the register tree, matched insertion
 # delays and timing repair against the tree
@@ -411,12 +412,25 @@ $(TOP)/gds.$(TOP_GDS_KEY): $(TOP)/final.$(TOP_FINAL_KEY) $(LANE_GDS_DONE)
 	touch $@
 
 # setup and hold of the routed top on extracted wires, at SS and FF
-top-routed-timing: top-final
-	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,func,$(TOP_SLOW_LIBS),routed_func_slow)
-	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,func,$(TOP_FAST_LIBS),routed_func_fast)
-	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,shift,$(TOP_SLOW_LIBS),routed_shift_slow)
-	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,shift,$(TOP_FAST_LIBS),routed_shift_fast)
-	tail -n 3 $(TOP)/timing/routed_*.log
+top-routed-timing: $(ROUTED_STAGE)
+	$(call top_report,routed,$(ROUTED_DB),func,$(TOP_SLOW_LIBS),routed_func_slow,$(ROUTED_DIR))
+	$(call top_report,routed,$(ROUTED_DB),func,$(TOP_FAST_LIBS),routed_func_fast,$(ROUTED_DIR))
+	$(call top_report,routed,$(ROUTED_DB),shift,$(TOP_SLOW_LIBS),routed_shift_slow,$(ROUTED_DIR))
+	$(call top_report,routed,$(ROUTED_DB),shift,$(TOP_FAST_LIBS),routed_shift_fast,$(ROUTED_DIR))
+	tail -n 3 $(ROUTED_DIR)/timing/routed_*.log
+
+# the routed top that the own checks, the views and the hand-off read: the
+# layout of release 1.0 by default, the functional ECO's with ECO_ROUTED
+ROUTED_KEY ?= $(TOP_FINAL_KEY)
+ROUTED_STAGE ?= $(TOP)/final.$(TOP_FINAL_KEY)
+ROUTED_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+ROUTED_DEF ?= $(TOP_FINAL_DEF)
+ROUTED_NETLIST ?= $(TOP_FINAL_NETLIST)
+ROUTED_GDS ?= $(TOP_GDS)
+ROUTED_GDS_STAGE ?= $(TOP)/gds.$(TOP_GDS_KEY)
+ROUTED_DIR ?= $(TOP)
+ROUTED_IMAGE ?= $(TOP_ROUTED_IMAGE)
+ROUTED_SIGNOFF ?= $(BUILD)/signoff/fau_top
 
 # the top's own checks on the routed layout
 .PHONY: check-top-flat check-top-flat-fails check-top-clocks check-top-clocks-fails check-top-cells
@@ -425,19 +439,19 @@ top-routed-timing: top-final
 # both levels flat in one timer, each with its final netlist and extracted
 # wires: $(1) constraints, $(2) cell libraries, $(3) corner, $(4) script,
 # $(5) report name
-TOP_FLAT := $(TOP)/flat
-TOP_SPEF := $(TOP)/timing/routed_func_slow.spef
+TOP_FLAT := $(ROUTED_DIR)/flat
+TOP_SPEF := $(ROUTED_DIR)/timing/routed_func_slow.spef
 flat_run = mkdir -p $(TOP_FLAT); \
   printf 'source %s\nsource %s\n' $(abspath $(1)) $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_FLAT)/$(5).sdc; \
   FLAT_LEFS="$(CELL_LEFS) $(MEMORY_LEF)" FLAT_LIBS="$(2) $(MEMORY_LIB)" FLAT_TOP=fau_top \
-  FLAT_NETLISTS="$(abspath $(TOP_FINAL_NETLIST)) $(LANE_VIEWS)/fau_lane_final.v" \
+  FLAT_NETLISTS="$(abspath $(ROUTED_NETLIST)) $(LANE_VIEWS)/fau_lane_final.v" \
   FLAT_SPEFS="- $(abspath $(TOP_SPEF)) $(foreach index,0 1 2 3 4 5 6 7,u_lane$(index) $(LANE_VIEWS)/fau_lane_$(3).spef)" \
   FLAT_SDC=$(TOP_FLAT)/$(5).sdc FLAT_NAME="$(5)" FLAT_OUT=$(TOP_FLAT)/$(5) \
   $(call route_script,scripts/$(4).tcl,$(TOP_FLAT)/$(5).log)
 
 # the top's extracted wires, written by its routed timing report
-$(TOP_SPEF): $(TOP)/final.$(TOP_FINAL_KEY)
-	$(call top_report,routed,$(TOP_ECO_RESULTS)/6_final.odb,func,$(TOP_SLOW_LIBS),routed_func_slow)
+$(TOP_SPEF): $(ROUTED_STAGE)
+	$(call top_report,routed,$(ROUTED_DB),func,$(TOP_SLOW_LIBS),routed_func_slow,$(ROUTED_DIR))
 
 check-top-flat: $(TOP_SPEF)
 	status=0; \
@@ -466,20 +480,20 @@ check-top-clocks-fails: $(TOP_SPEF)
 	grep -q '^clocks: FAIL.*clk_half gap' $(TOP_FLAT)/fails_late_half.log
 
 # SLVT share and utilization of the routed top, macros aside
-check-top-cells: top-final
-	$(PYTHON) scripts/check_cells.py --lef $(TOP_LEFS) --max-slvt 0.35 --max-utilization 0.70 --def $(TOP_FINAL_DEF)
-	$(PYTHON) scripts/count_hold_buffers.py --netlist $(TOP_FINAL_NETLIST) --macro fakeregfile_128x64 --outputs rdata_out
+check-top-cells: $(ROUTED_STAGE)
+	$(PYTHON) scripts/check_cells.py --lef $(TOP_LEFS) --max-slvt 0.35 --max-utilization 0.70 --def $(ROUTED_DEF)
+	$(PYTHON) scripts/count_hold_buffers.py --netlist $(ROUTED_NETLIST) --macro fakeregfile_128x64 --outputs rdata_out
 
 # hold buffers of the routed top by path class, with the clock arrival
 # difference that each class covers, in both modes at FF and SS
 .PHONY: top-hold-classes
-TOP_HOLD_CLASSES := $(TOP)/hold_classes
+TOP_HOLD_CLASSES := $(ROUTED_DIR)/hold_classes
 
-top-hold-classes: top-final
+top-hold-classes: $(ROUTED_STAGE)
 	mkdir -p $(TOP_HOLD_CLASSES)
 	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_HOLD_CLASSES)/$(mode).sdc;)
-	HOLD_DB=$(TOP_ECO_RESULTS)/6_final.odb HOLD_OUT=$(abspath $(TOP_HOLD_CLASSES)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	HOLD_DB=$(ROUTED_DB) HOLD_OUT=$(abspath $(TOP_HOLD_CLASSES)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  HOLD_FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
 	  HOLD_FUNC_SDC=$(TOP_HOLD_CLASSES)/func.sdc HOLD_SHIFT_SDC=$(TOP_HOLD_CLASSES)/shift.sdc \
 	  $(call route_script,scripts/hold_classes.tcl,$(TOP_HOLD_CLASSES)/hold_classes.log)
@@ -488,8 +502,8 @@ top-hold-classes: top-final
 # channels between the stacked partitions
 CHECK_CHANNELS = $(PYTHON) scripts/check_channels.py --lef $(TOP_LEFS) --max-channel 12
 
-check-channels: top-final
-	$(CHECK_CHANNELS) --def $(TOP_FINAL_DEF)
+check-channels: $(ROUTED_STAGE)
+	$(CHECK_CHANNELS) --def $(ROUTED_DEF)
 
 check-channels-fails:
 	mkdir -p $(TOP)
@@ -502,18 +516,18 @@ TOP_SCAN_BENCH = $(PYTHON) scripts/scan_shift.py --models $(PLATFORM_DIR)/verilo
   --model macros/fakeregfile_128x64.sv --chains 20 --clock scan_clk --tie scan_mode=1 scan_en=1 rst_n=1 hresetn=1 \
   --longest 2000
 
-check-top-scan: top-final
-	$(TOP_SCAN_BENCH) --netlist $(TOP_FINAL_NETLIST) $(LANE_VIEWS)/fau_lane_final.v --out $(TOP)/scan
-	$(call simulate_netlist,$(TOP)/scan/files.f,scan_tb,$(TOP)/scan/scan.log)
-	grep '^scan:' $(TOP)/scan/scan.log
-	grep -q '^scan: PASS' $(TOP)/scan/scan.log
+check-top-scan: $(ROUTED_STAGE)
+	$(TOP_SCAN_BENCH) --netlist $(ROUTED_NETLIST) $(LANE_VIEWS)/fau_lane_final.v --out $(ROUTED_DIR)/scan
+	$(call simulate_netlist,$(ROUTED_DIR)/scan/files.f,scan_tb,$(ROUTED_DIR)/scan/scan.log)
+	grep '^scan:' $(ROUTED_DIR)/scan/scan.log
+	grep -q '^scan: PASS' $(ROUTED_DIR)/scan/scan.log
 
-check-top-scan-fails: top-final
-	mkdir -p $(TOP)/scan_cut
-	sed -f tests/cases/scan_chain_cut.sed $(TOP_FINAL_NETLIST) > $(TOP)/scan_cut/netlist.v
-	$(TOP_SCAN_BENCH) --netlist $(TOP)/scan_cut/netlist.v $(LANE_VIEWS)/fau_lane_final.v --out $(TOP)/scan_cut
-	! $(call simulate_netlist,$(TOP)/scan_cut/files.f,scan_tb,$(TOP)/scan_cut/scan.log)
-	grep -q '^scan: FAIL' $(TOP)/scan_cut/scan.log
+check-top-scan-fails: $(ROUTED_STAGE)
+	mkdir -p $(ROUTED_DIR)/scan_cut
+	sed -f tests/cases/scan_chain_cut.sed $(ROUTED_NETLIST) > $(ROUTED_DIR)/scan_cut/netlist.v
+	$(TOP_SCAN_BENCH) --netlist $(ROUTED_DIR)/scan_cut/netlist.v $(LANE_VIEWS)/fau_lane_final.v --out $(ROUTED_DIR)/scan_cut
+	! $(call simulate_netlist,$(ROUTED_DIR)/scan_cut/files.f,scan_tb,$(ROUTED_DIR)/scan_cut/scan.log)
+	grep -q '^scan: FAIL' $(ROUTED_DIR)/scan_cut/scan.log
 
 # whole sign-off of the routed top and its own checks, one run at a time
 TOP_SIGNOFF ?= $(BUILD)/signoff/fau_top
@@ -531,30 +545,56 @@ top-signoff: top-gds
 	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(TOP)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(TOP)/own_checks.status)" = 0 ]
 
-# both levels from a clean checkout to GDS, then the sign-off command on the
-# partition and on the top, each with the project's own checks; the top's
-# run goes ahead when the partition's fails, and the target fails when
-# either does
+# both levels of release 1.0 from a clean checkout to GDS, then the
+# functional ECO of release 1.1 on the routed top, with the sign-off command
+# and the project's own checks on each; every run goes ahead when an earlier
+# one fails, and the target fails when any does
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory lane-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff check-reset || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# functional ECO of release 1.1: the patches in eco/ applied to copies of the
+# released sources, which stay as they are so that make rebuilds release 1.0
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RELEASED := $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh macros/*.sv) design.json
+ECO_SOURCES_KEY := $(call key,$(ECO_PATCHES) $(ECO_RELEASED) scripts/eco_design.py,)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SRC)/done.$(ECO_SOURCES_KEY)
+
+$(ECO_SRC)/done.$(ECO_SOURCES_KEY): $(ECO_PATCHES) $(ECO_RELEASED) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb macros design.json $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --root $(ECO_SRC) --out $(ECO_SRC)/design_eco.json
+	touch $@
+
+# the patched RTL through the top's own synthesis, in a build folder of its own
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(ECO) TOP_RTL="$(ECO_RTL)"
 
 # abstract, timing views and extracted wires of the routed top, one corner a
 # session, from constraints without the port drivers
-TOP_VIEWS := $(TOP)/views
-TOP_VIEWS_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/views.tcl $(TOP_FUNC_SDC),$(TOP_FINAL_KEY))
+TOP_VIEWS := $(ROUTED_DIR)/views
+TOP_VIEWS_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/views.tcl $(TOP_FUNC_SDC),$(ROUTED_KEY))
 
-top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEWS)/views.sdc \
+top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(ROUTED_DB) VIEW_SDC=$(TOP_VIEWS)/views.sdc \
   VIEW_DIR=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(call route_script,$(TOP_FLOW_SCRIPTS)/views.tcl,$(TOP_VIEWS)/views_$(1).log)
 
 .PHONY: top-views handoff
-top-views: $(TOP)/views.$(TOP_VIEWS_KEY)
+top-views: $(ROUTED_DIR)/views.$(TOP_VIEWS_KEY)
 
-$(TOP)/views.$(TOP_VIEWS_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
-	rm -rf $(TOP)/views.* $(TOP_VIEWS)
+$(ROUTED_DIR)/views.$(TOP_VIEWS_KEY): $(ROUTED_STAGE)
+	rm -rf $(ROUTED_DIR)/views.* $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(TOP_VIEWS)/func.sdc
 	printf 'source %s\nsource %s\n' $(abspath $(TOP_VIEWS)/func.sdc) $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_VIEWS)/views.sdc
@@ -572,7 +612,7 @@ $(TOP)/views.$(TOP_VIEWS_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SCRIPT = $(PYTHON) scripts/handoff.py
-HANDOFF_RUNS = --run fau_lane=$(LANE_SIGNOFF) --run fau_top=$(TOP_SIGNOFF)
+HANDOFF_RUNS = --run fau_lane=$(LANE_SIGNOFF) --run fau_top=$(ROUTED_SIGNOFF)
 CORNERS := slow typical fast
 corner_tag = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
@@ -590,7 +630,7 @@ TOP_fast_LIBS = $(TOP_FAST_LIBS)
 mode_sdc = SDC_LIBS="$(1)" SDC_DB=$(2) SDC_SPEF=$(3) SDC_MODE=$(4) SDC_OUT=$(5) \
   $(call route_script,flow/scripts/mode_sdc.tcl,$(6))
 lane_mode_sdc = $(call mode_sdc,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE)/fau_lane_slow.spef,$(LANE_$(1)_SDC),$(HANDOFF)/sdc/fau_lane_$(1).sdc,$(HANDOFF_WORK)/sdc_fau_lane_$(1).log)
-top_mode_sdc = $(call mode_sdc,$(TOP_SLOW_LIBS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_VIEWS)/fau_top_slow.spef,$(TOP_$(1)_SDC),$(HANDOFF)/sdc/fau_top_$(1).sdc,$(HANDOFF_WORK)/sdc_fau_top_$(1).log)
+top_mode_sdc = $(call mode_sdc,$(TOP_SLOW_LIBS),$(ROUTED_DB),$(TOP_VIEWS)/fau_top_slow.spef,$(TOP_$(1)_SDC),$(HANDOFF)/sdc/fau_top_$(1).sdc,$(HANDOFF_WORK)/sdc_fau_top_$(1).log)
 
 # timing of one level in one mode at one corner: $(1) level, $(2) database,
 # $(3) libraries, $(4) extracted wires, $(5) constraints, $(6) mode, $(7) corner
@@ -598,16 +638,16 @@ handoff_timing = TIMING_LIBS="$(3)" TIMING_DB=$(2) TIMING_SPEF=$(4) TIMING_SDC=$
   TIMING_OUT=$(HANDOFF)/reports/timing/$(1)_$(6)_$(call corner_tag,$(7)).rpt \
   $(call route_script,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(6)_$(7).log)
 lane_timing = $(call handoff_timing,fau_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_$(2)_LIBS),$(LANE)/fau_lane_$(2).spef,$(LANE_$(1)_SDC),$(1),$(2))
-top_timing = $(call handoff_timing,fau_top,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_$(2)_LIBS),$(TOP_VIEWS)/fau_top_$(2).spef,$(HANDOFF_WORK)/fau_top_$(1).sdc,$(1),$(2))
+top_timing = $(call handoff_timing,fau_top,$(ROUTED_DB),$(TOP_$(2)_LIBS),$(TOP_VIEWS)/fau_top_$(2).spef,$(HANDOFF_WORK)/fau_top_$(1).sdc,$(1),$(2))
 
 # the routed partition and top with their views, the flat checks of the top
 # and both sign-off runs
 FLAT_REPORTS := $(foreach name,func_slow func_fast shift_slow shift_fast,$(foreach suffix,log setup_paths hold_paths crossing check_setup,$(TOP_FLAT)/$(name).$(suffix)))
-SIGNOFF_RESULTS = $(foreach run,$(LANE_SIGNOFF) $(TOP_SIGNOFF),$(run)/report.json $(run)/power/power.log $(run)/power/instances.tsv \
+SIGNOFF_RESULTS = $(foreach run,$(LANE_SIGNOFF) $(ROUTED_SIGNOFF),$(run)/report.json $(run)/power/power.log $(run)/power/instances.tsv \
   $(foreach rail,VDD VSS,$(run)/ir/$(rail).log $(run)/ir/$(rail).voltage.csv))
 HANDOFF_INPUTS = $(LANE_GDS) $(LANE_FINAL_NETLIST) $(LANE_RESULTS)/6_final.odb $(LANE)/fau_lane.lef \
   $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).lib $(LANE)/fau_lane_$(corner).spef $(LANE)/views_$(corner).log) \
-  $(TOP_GDS) $(TOP_FINAL_NETLIST) $(TOP_ECO_RESULTS)/6_final.odb $(TOP_VIEWS)/fau_top.lef \
+  $(ROUTED_GDS) $(ROUTED_NETLIST) $(ROUTED_DB) $(TOP_VIEWS)/fau_top.lef \
   $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fau_top_$(corner).lib $(TOP_VIEWS)/fau_top_$(corner).spef $(TOP_VIEWS)/views_$(corner).log) \
   $(FLAT_REPORTS) $(TOP_FLAT)/clocks_slow.log $(TOP_FLAT)/clocks_fast.log $(SIGNOFF_RESULTS)
 HANDOFF_STAMPS = lane-synth=$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY) lane-floorplan=$(LANE)/floorplan.$(LANE_FLOORPLAN_KEY) \
@@ -616,7 +656,8 @@ HANDOFF_STAMPS = lane-synth=$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY) lane-floorplan=
   lane-views=$(LANE)/views.$(LANE_VIEWS_KEY) top-synth=$(TOP_SYNTH)/done.$(TOP_SYNTH_KEY) \
   top-floorplan=$(TOP)/floorplan.$(TOP_FLOORPLAN_KEY) top-place=$(TOP)/place.$(TOP_PLACE_KEY) top-cts=$(TOP)/cts.$(TOP_CTS_KEY) \
   top-grt=$(TOP)/grt.$(TOP_GRT_KEY) top-route=$(TOP)/route.$(TOP_ROUTE_KEY) top-eco=$(TOP)/eco.$(TOP_ECO_KEY) \
-  top-final=$(TOP)/final.$(TOP_FINAL_KEY) top-gds=$(TOP)/gds.$(TOP_GDS_KEY) top-views=$(TOP)/views.$(TOP_VIEWS_KEY)
+  top-final=$(TOP)/final.$(TOP_FINAL_KEY) top-gds=$(TOP)/gds.$(TOP_GDS_KEY) top-views=$(ROUTED_DIR)/views.$(TOP_VIEWS_KEY) \
+  $(ROUTED_STAMPS)
 
 .PHONY: handoff-views check-handoff-fails
 
@@ -631,13 +672,13 @@ handoff-views:
 	mkdir -p $(addprefix $(HANDOFF)/,gds netlist sdc lef lib spef reports/timing reports/flat reports/clocks) $(HANDOFF_WORK)
 	$(HANDOFF_SCRIPT) provenance $(HANDOFF_RUNS) --out $(HANDOFF_WORK)/provenance.txt
 	cp $(LANE_GDS) $(HANDOFF)/gds/fau_lane.gds
-	cp $(TOP_GDS) $(HANDOFF)/gds/fau_top.gds
+	cp $(ROUTED_GDS) $(HANDOFF)/gds/fau_top.gds
 	$(HANDOFF_SCRIPT) gds --top $(HANDOFF)/gds/fau_top.gds --partition $(HANDOFF)/gds/fau_lane.gds --out $(HANDOFF)/reports/gds.rpt
-	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/netlist/fau_top.v
+	cp $(ROUTED_NETLIST) $(HANDOFF)/netlist/fau_top.v
 	cp $(LANE_FINAL_NETLIST) $(HANDOFF)/netlist/fau_lane.v
 	NETLIST_DB=$(LANE_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_WORK)/fau_lane_supplies.v \
 	  $(call route_script,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_fau_lane.log)
-	NETLIST_DB=$(TOP_ECO_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_WORK)/fau_top_supplies.v \
+	NETLIST_DB=$(ROUTED_DB) NETLIST_OUT=$(HANDOFF_WORK)/fau_top_supplies.v \
 	  $(call route_script,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_fau_top.log)
 	cat $(HANDOFF_WORK)/fau_lane_supplies.v $(HANDOFF_WORK)/fau_top_supplies.v > $(HANDOFF)/netlist/fau_top_lvs.v
 	$(HANDOFF_SCRIPT) netlist --netlist $(HANDOFF)/netlist/fau_top_lvs.v --modules fau_lane fau_top
@@ -679,16 +720,17 @@ check-handoff-fails:
 	grep -q 'fau_lane.gds differs' $(HANDOFF_FAILS)/provenance.log
 
 # the routed top in sixteen colours
-top-routed-image: top-final
-	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(abspath $(TOP_FINAL_DEF)) IMAGE_FILE=$(abspath $(TOP)/routed.png) \
+top-routed-image: $(ROUTED_STAGE)
+	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(abspath $(ROUTED_DEF)) IMAGE_FILE=$(abspath $(ROUTED_DIR)/routed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/image.tcl > $(TOP)/routed_image.log 2>&1
-	convert $(TOP)/routed.png -colors 16 PNG8:$(TOP_ROUTED_IMAGE)
+	convert $(ROUTED_DIR)/routed.png -colors 16 PNG8:$(ROUTED_IMAGE)
 
 
-# continuous integration: the functional checks on the sources, the partition
-# through global placement with its equivalence, early sign-off and floorplan
-# checks, and the top's early sign-off on its synthesized netlist, which uses
-# views of the placed partition
+# continuous integration: the functional checks on the sources of both
+# releases, the partition through global placement with its equivalence,
+# early sign-off and floorplan checks, and the early sign-off of the top and
+# of the ECO on their synthesized netlists, which use views of the placed
+# partition
 CI := $(BUILD)/ci
 LANE_PLACED_VIEWS := $(LANE)/placed_views
 LANE_PLACED_VIEWS_KEY := $(call key,flow/scripts/views.tcl $(LANE_FUNC_SDC),$(LANE_PLACE_KEY))
@@ -746,6 +788,8 @@ CI_JOBS ?= 12
 ci-function: check-reset check-reset-fails
 	signoff run signoff/fau_lane.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/lane_function
 	signoff run signoff/fau_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top_function
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/fau_top_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/eco_function
 
 ci-lane: lane-place check-connect check-connect-fails lane-equivalence lane-early check-floorplan check-floorplan-fails
 
@@ -753,3 +797,8 @@ ci-top: lane-placed-views
 	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI) LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
 	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
 	signoff run signoff/fau_top.toml -D lane=$(LANE_PLACED_VIEWS) --early $(CI)/fau_top/synth/fau_top.v --out $(CI)/top_early
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI)/eco TOP_RTL="$(ECO_RTL)" LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
+	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
+	signoff run signoff/fau_top_eco.toml -D lane=$(LANE_PLACED_VIEWS) -D synth=$(CI)/eco/fau_top/synth/fau_top.v \
+	  --early $(CI)/eco/fau_top/synth/fau_top.v --out $(CI)/eco_early

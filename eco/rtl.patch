@@ -1,0 +1,340 @@
+--- a/rtl/fau_ahb_regs.sv
++++ b/rtl/fau_ahb_regs.sv
+@@ -36,6 +36,7 @@
+   input  logic [23:0]   snapshot_offset,
+   input  logic [23:0]   snapshot_logical,
+   input  logic [55:0]   snapshot_read_delay,
++  input  logic [7:0]    snapshot_refused,
+   input  logic [7:0]    snapshot_pilot_lock,
+   input  logic [47:0]   snapshot_pilot_phase,
+   input  logic [511:0]  snapshot_counts
+@@ -305,6 +306,7 @@
+     if (select_lane_info) begin
+       read_value[2:0] = snapshot_offset[3*lane_index +: 3];
+       read_value[6:4] = snapshot_logical[3*lane_index +: 3];
++      read_value[7] = snapshot_refused[lane_index];
+       read_value[14:8] = snapshot_read_delay[7*lane_index +: 7];
+       read_value[21:16] = snapshot_pilot_phase[6*lane_index +: 6];
+     end
+--- a/rtl/fau_control.sv
++++ b/rtl/fau_control.sv
+@@ -31,6 +31,7 @@
+   input  logic [23:0] lane_offset,
+   input  logic [23:0] lane_logical,
+   input  logic [55:0] lane_read_delay,
++  input  logic [7:0]  lane_refused,
+   input  logic [7:0]  pilot_lock,
+   input  logic [47:0] pilot_phase,
+   input  logic [7:0]  lock_loss,
+@@ -67,6 +68,7 @@
+   logic [23:0] snapshot_offset;
+   logic [23:0] snapshot_logical;
+   logic [55:0] snapshot_read_delay;
++  logic [7:0] snapshot_refused;
+   logic [7:0] snapshot_pilot_lock;
+   logic [47:0] snapshot_pilot_phase;
+   logic [511:0] snapshot_counts;
+@@ -114,6 +116,7 @@
+     .snapshot_offset      (snapshot_offset),
+     .snapshot_logical     (snapshot_logical),
+     .snapshot_read_delay  (snapshot_read_delay),
++    .snapshot_refused     (snapshot_refused),
+     .snapshot_pilot_lock  (snapshot_pilot_lock),
+     .snapshot_pilot_phase (snapshot_pilot_phase),
+     .snapshot_counts      (snapshot_counts)
+@@ -159,6 +162,7 @@
+     .lane_offset            (lane_offset),
+     .lane_logical           (lane_logical),
+     .lane_read_delay        (lane_read_delay),
++    .lane_refused           (lane_refused),
+     .pilot_lock             (pilot_lock),
+     .pilot_phase            (pilot_phase),
+     .lock_loss              (lock_loss),
+@@ -186,6 +190,7 @@
+     .snapshot_offset        (snapshot_offset),
+     .snapshot_logical       (snapshot_logical),
+     .snapshot_read_delay    (snapshot_read_delay),
++    .snapshot_refused       (snapshot_refused),
+     .snapshot_pilot_lock    (snapshot_pilot_lock),
+     .snapshot_pilot_phase   (snapshot_pilot_phase),
+     .snapshot_counts        (snapshot_counts)
+--- a/rtl/fau_stats.sv
++++ b/rtl/fau_stats.sv
+@@ -15,6 +15,7 @@
+   input  logic [23:0]  lane_offset,
+   input  logic [23:0]  lane_logical,
+   input  logic [55:0]  lane_read_delay,
++  input  logic [7:0]   lane_refused,
+   input  logic [7:0]   pilot_lock,
+   input  logic [47:0]  pilot_phase,
+   input  logic [7:0]   lock_loss,
+@@ -42,6 +43,7 @@
+   output logic [23:0]  snapshot_offset,
+   output logic [23:0]  snapshot_logical,
+   output logic [55:0]  snapshot_read_delay,
++  output logic [7:0]   snapshot_refused,
+   output logic [7:0]   snapshot_pilot_lock,
+   output logic [47:0]  snapshot_pilot_phase,
+   output logic [511:0] snapshot_counts
+@@ -150,6 +152,7 @@
+       snapshot_offset <= '0;
+       snapshot_logical <= '0;
+       snapshot_read_delay <= '0;
++      snapshot_refused <= '0;
+       snapshot_pilot_lock <= '0;
+       snapshot_pilot_phase <= '0;
+     end else if (snapshot_strobe) begin
+@@ -161,6 +164,7 @@
+       snapshot_offset <= lane_offset;
+       snapshot_logical <= lane_logical;
+       snapshot_read_delay <= lane_read_delay;
++      snapshot_refused <= lane_refused;
+       snapshot_pilot_lock <= pilot_lock;
+       snapshot_pilot_phase <= pilot_phase;
+     end
+--- a/rtl/fau_top.sv
++++ b/rtl/fau_top.sv
+@@ -78,6 +78,7 @@
+   logic [LANES-1:0][OFFSET_WIDTH-1:0] offset;
+   logic [LANES-1:0] lock_loss;
+   logic [LANES-1:0][SKEW_WIDTH-1:0] target_skew;
++  logic [LANES-1:0] refused;
+   logic target_follow;
+   logic switch_armed;
+   logic [COUNT_WIDTH-1:0] switch_count;
+@@ -441,6 +442,7 @@
+     .offset            (offset),
+     .lock_loss         (lock_loss),
+     .target_skew       (target_skew),
++    .refused           (refused),
+     .target_follow     (target_follow),
+     .switch_armed      (switch_armed),
+     .switch_count      (switch_count),
+@@ -723,6 +725,7 @@
+     .lane_offset         (offset_value),
+     .lane_logical        (lane_logical),
+     .lane_read_delay     (read_delay),
++    .lane_refused        (refused),
+     .pilot_lock          (pilot_lock),
+     .pilot_phase         (pilot_phase),
+     .lock_loss           (lock_loss),
+--- a/rtl/fau_tracker.sv
++++ b/rtl/fau_tracker.sv
+@@ -21,6 +21,7 @@
+   output logic [LANES-1:0][OFFSET_WIDTH-1:0]    offset,
+   output logic [LANES-1:0]                      lock_loss,
+   output logic [LANES-1:0][SKEW_WIDTH-1:0]      target_skew,
++  output logic [LANES-1:0]                      refused,
+   output logic                                  target_follow,
+   output logic                                  switch_armed,
+   output logic [COUNT_WIDTH-1:0]                switch_count,
+@@ -62,6 +63,7 @@
+   logic [COUNT_WIDTH-1:0] target_position;
+   logic [SEQ_WIDTH-1:0] target_seq;
+   logic [LANES-1:0] target_set;
++  logic [LANES-1:0] target_refused;
+ 
+   logic reference_valid;
+   logic [COUNT_WIDTH-1:0] reference_origin;
+@@ -70,6 +72,7 @@
+   logic [SEQ_WIDTH-1:0] switch_seq;
+   logic [COUNT_WIDTH-1:0] switch_origin;
+   logic [LANES-1:0] switch_set;
++  logic [LANES-1:0] switch_refused;
+   logic [LANES-1:0] commit_set;
+ 
+   logic trigger_due;
+@@ -152,7 +155,8 @@
+     .target_position (target_position),
+     .target_seq      (target_seq),
+     .target_set      (target_set),
+-    .target_skew     (target_skew)
++    .target_skew     (target_skew),
++    .target_refused  (target_refused)
+   );
+ 
+   // block events of the reference alignment
+@@ -302,6 +306,7 @@
+       switch_seq <= '0;
+       switch_origin <= '0;
+       switch_set <= '0;
++      switch_refused <= '0;
+       switch_skew <= '0;
+       switch_shift <= '0;
+     end else if (switch_fire) begin
+@@ -322,6 +327,7 @@
+         switch_seq <= target_seq;
+         switch_origin <= target_origin;
+         switch_set <= target_set;
++        switch_refused <= target_refused;
+         switch_skew <= target_skew;
+         switch_shift <= shift_words;
+       end
+@@ -330,4 +336,17 @@
+ 
+   assign switch_phase = switch_origin[BLOCK_BITS-1:0];
+ 
++  // lanes refused by the reference in force, which moves with the switches
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      refused <= '0;
++    end else if (switch_fire) begin
++      refused <= switch_refused & locked;
++    end else if (target_follow) begin
++      refused <= target_refused;
++    end else begin
++      refused <= refused & locked;
++    end
++  end
++
+ endmodule
+--- a/rtl/fau_tracker_target.sv
++++ b/rtl/fau_tracker_target.sv
+@@ -15,10 +15,13 @@
+   output logic [COUNT_WIDTH-1:0]                target_position,
+   output logic [SEQ_WIDTH-1:0]                  target_seq,
+   output logic [LANES-1:0]                      target_set,
+-  output logic [LANES-1:0][SKEW_WIDTH-1:0]      target_skew
++  output logic [LANES-1:0][SKEW_WIDTH-1:0]      target_skew,
++  output logic [LANES-1:0]                      target_refused
+ );
+ 
+   localparam int INDEX_WIDTH = $clog2(LANES);
++  localparam int REACH_WIDTH = $clog2(LANES + 1);
++  localparam logic [COUNT_WIDTH-1:0] WINDOW_WRAP = COUNT_WIDTH'((1 << COUNT_WIDTH) - MAX_SKEW);
+ 
+   typedef struct packed {
+     logic                   valid;
+@@ -32,45 +35,107 @@
+   entrant_t [LANES/4-1:0] finalists;
+   entrant_t winner;
+   entrant_t latest;
++  logic [LANES-1:0][LANES-1:0] behind;
++  logic [COUNT_WIDTH-1:0] pair_difference;
++  logic [LANES-1:0][REACH_WIDTH-1:0] reach_one;
++  logic [LANES/2-1:0][REACH_WIDTH-1:0] reach_two;
++  logic [LANES/4-1:0][REACH_WIDTH-1:0] reach_three;
++  logic [LANES/4-1:0][REACH_WIDTH-1:0] finalist_reach;
+   logic [LANES-1:0][COUNT_WIDTH-1:0] skew_full;
+   logic [LANES-1:0] aligned;
++  logic [LANES-1:0] locked_before;
++  logic [LANES-1:0] locked_counted;
+ 
+-  // the later of two locked lanes, by signed origin difference
+-  function automatic entrant_t later(input entrant_t first, input entrant_t second);
++  // whether the second of two locked lanes takes the place of the first: more
++  // lanes within the window behind it, or as many and a later origin
++  function automatic logic takes_over(input entrant_t first, input logic [REACH_WIDTH-1:0] first_reach,
++                                      input entrant_t second, input logic [REACH_WIDTH-1:0] second_reach);
+     logic [COUNT_WIDTH-1:0] difference;
+     difference = second.origin - first.origin;
+-    if (second.valid && (!first.valid || (!difference[COUNT_WIDTH-1] && difference != '0))) begin
+-      return second;
++    if (!second.valid) begin
++      return 1'b0;
+     end
+-    return first;
++    if (!first.valid || second_reach > first_reach) begin
++      return 1'b1;
++    end
++    return second_reach == first_reach && !difference[COUNT_WIDTH-1] && difference != '0;
+   endfunction
+ 
+-  // latest locked lane, in two steps
++  // locked lanes up to the window behind each locked lane, itself included
++  // One difference serves both lanes of a pair: O_a - O_b lies in 0 to 125
++  // when b is behind a, and in -125 to 0 when a is behind b.
++  always_comb begin
++    for (int lane = 0; lane < LANES; lane++) begin
++      behind[lane][lane] = locked[lane];
++    end
++    for (int lane = 0; lane < LANES; lane++) begin
++      for (int other = lane + 1; other < LANES; other++) begin
++        pair_difference = origin[lane] - origin[other];
++        behind[lane][other] = locked[lane] && locked[other] && pair_difference <= COUNT_WIDTH'(MAX_SKEW);
++        behind[other][lane] = locked[lane] && locked[other] && (pair_difference == '0 || pair_difference >= WINDOW_WRAP);
++      end
++    end
++    for (int lane = 0; lane < LANES; lane++) begin
++      reach_one[lane] = '0;
++      for (int other = 0; other < LANES; other++) begin
++        reach_one[lane] = reach_one[lane] + REACH_WIDTH'(behind[lane][other]);
++      end
++    end
++  end
++
++  // reference lane, in two steps
+   always_comb begin
+     for (int i = 0; i < LANES; i++) begin
+       round_one[i] = '{valid: locked[i], index: INDEX_WIDTH'(i), origin: origin[i]};
+     end
+     for (int i = 0; i < LANES / 2; i++) begin
+-      round_two[i] = later(round_one[2*i], round_one[2*i+1]);
++      if (takes_over(round_one[2*i], reach_one[2*i], round_one[2*i+1], reach_one[2*i+1])) begin
++        round_two[i] = round_one[2*i+1];
++        reach_two[i] = reach_one[2*i+1];
++      end else begin
++        round_two[i] = round_one[2*i];
++        reach_two[i] = reach_one[2*i];
++      end
+     end
+     for (int i = 0; i < LANES / 4; i++) begin
+-      round_three[i] = later(round_two[2*i], round_two[2*i+1]);
++      if (takes_over(round_two[2*i], reach_two[2*i], round_two[2*i+1], reach_two[2*i+1])) begin
++        round_three[i] = round_two[2*i+1];
++        reach_three[i] = reach_two[2*i+1];
++      end else begin
++        round_three[i] = round_two[2*i];
++        reach_three[i] = reach_two[2*i];
++      end
+     end
+   end
+ 
+-  assign winner = later(finalists[0], finalists[1]);
++  assign winner = takes_over(finalists[0], finalist_reach[0], finalists[1], finalist_reach[1]) ? finalists[1] : finalists[0];
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       finalists <= '0;
++      finalist_reach <= '0;
+       latest <= '0;
+     end else begin
+       finalists <= round_three;
++      finalist_reach <= reach_three;
+       latest <= winner;
+     end
+   end
+ 
+-  // skews against the latest lane, refused above the window
++  // lanes locked when the reference was chosen
++  // A lane that locked since then can look refused against a reference that
++  // did not count it, so only lanes locked two cycles earlier are refused.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      locked_before <= '0;
++      locked_counted <= '0;
++    end else begin
++      locked_before <= locked;
++      locked_counted <= locked_before;
++    end
++  end
++
++  // skews against the reference, refused when negative or above the window
+   always_comb begin
+     for (int i = 0; i < LANES; i++) begin
+       skew_full[i] = latest.origin - origin[i];
+@@ -86,12 +151,14 @@
+       target_seq <= '0;
+       target_set <= '0;
+       target_skew <= '0;
++      target_refused <= '0;
+     end else begin
+       target_valid <= latest.valid && locked[latest.index];
+       target_origin <= latest.origin;
+       target_position <= position[latest.index];
+       target_seq <= expected_seq[latest.index];
+       target_set <= aligned;
++      target_refused <= locked & locked_counted & ~aligned & {LANES{latest.valid}};
+       for (int i = 0; i < LANES; i++) begin
+         target_skew[i] <= aligned[i] ? skew_full[i][SKEW_WIDTH-1:0] : '0;
+       end
