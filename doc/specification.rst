@@ -531,8 +531,8 @@ locked lane gets
 skew_i = O_ref - O_i, and a lane whose skew is negative or exceeds 125 is
 refused and not aligned. The reference is therefore the latest aligned lane.
 Where all locked lanes lie within 125 words of each other, every lane's count
-is the number of lanes at or behind it, so the reference is the latest locked
-lane and no lane is refused. Release 1.0 took the latest locked lane as the
+is the number of lanes whose blocks arrive no later than its own, so the
+reference is the latest locked lane and no lane is refused. Release 1.0 took the latest locked lane as the
 reference in every case (Lanes beyond the window).
 
 A lane takes no part in the decision for the block of its first good
@@ -607,8 +607,9 @@ Lanes beyond the window
 Locked lanes whose blocks arrive more than 125 words apart cannot all be
 aligned. The tracker aligns the largest group of locked lanes that fits in the
 window and refuses the others: the reference is the lane with the most locked
-lanes up to 125 words behind it (Lock and block tracker). A single lane locked
-far ahead of or behind seven others is therefore refused alone. Between groups
+lanes whose blocks arrive up to 125 words before its own (Lock and block
+tracker). A single lane whose blocks arrive far earlier or far later than
+those of seven others is therefore refused alone. Between groups
 of equal size, such as four and four lanes, the later group is aligned. The
 refusal starts at the switch to the reference.
 
@@ -633,7 +634,7 @@ The reference moves between groups when their sizes change, for example when
 lanes of the aligned group are lost until the other group is larger, and
 moves back when they are regained. Each move is a change of the reference as
 described under Lock and block tracker, with its skipped or repeated words,
-and the lanes of the group left behind are refused from the switch on. A lane
+and the lanes of the other group are refused from the switch on. A lane
 that relocks at a new origin counts in the group that its new origin joins.
 
 Moves that add up to more than 127 words before their repeats are paid reach
@@ -643,12 +644,12 @@ apart keep ``fec_valid`` low for 36 + 127 = 163 slots.
 
 The block recovers by itself once the locked lanes lie within 125 words of each
 other again, for example when a far lane is lost, disabled through LANE_ENABLE
-or relocks within the window. A lane that relocks up to 125 words behind the
-reference joins its group with its skew at once and the order at the next
-frame start with a known order. A lane that relocks ahead of the reference and
-has at least the reference's count becomes the reference through a switch,
-which refuses the earliest lanes of the group when they lie more than 125
-words behind it. ``fec_aligned`` rises at the first frame start with all eight
+or relocks within the window. A lane that relocks with blocks arriving up to
+125 words before the reference's joins its group with its skew at once, and
+the order at the next frame start with a known order. A lane that relocks with
+blocks arriving after the reference's, and has at least the reference's count,
+becomes the reference through a switch, which refuses the lanes of the group
+whose blocks arrive more than 125 words before the new reference's. ``fec_aligned`` rises at the first frame start with all eight
 lanes aligned and a known order that is decided after the last switch.
 Software sees a refused lane in STATUS as locked and, once its entry is gone,
 not aligned, and in LANE_INFO by its bit 7.
