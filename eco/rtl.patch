@@ -205,16 +205,21 @@
  
    typedef struct packed {
      logic                   valid;
-@@ -32,45 +35,107 @@
-   entrant_t [LANES/4-1:0] finalists;
+@@ -28,49 +31,117 @@
+ 
+   entrant_t [LANES-1:0] round_one;
+   entrant_t [LANES/2-1:0] round_two;
++  entrant_t [LANES/2-1:0] pair_winners;
+   entrant_t [LANES/4-1:0] round_three;
+-  entrant_t [LANES/4-1:0] finalists;
    entrant_t winner;
    entrant_t latest;
 +  logic [LANES-1:0][LANES-1:0] behind;
 +  logic [COUNT_WIDTH-1:0] pair_difference;
 +  logic [LANES-1:0][REACH_WIDTH-1:0] reach_one;
 +  logic [LANES/2-1:0][REACH_WIDTH-1:0] reach_two;
++  logic [LANES/2-1:0][REACH_WIDTH-1:0] pair_reach;
 +  logic [LANES/4-1:0][REACH_WIDTH-1:0] reach_three;
-+  logic [LANES/4-1:0][REACH_WIDTH-1:0] finalist_reach;
    logic [LANES-1:0][COUNT_WIDTH-1:0] skew_full;
    logic [LANES-1:0] aligned;
 +  logic [LANES-1:0] locked_before;
@@ -223,7 +228,8 @@
 -  // the later of two locked lanes, by signed origin difference
 -  function automatic entrant_t later(input entrant_t first, input entrant_t second);
 +  // whether the second of two locked lanes takes the place of the first: more
-+  // lanes within the window behind it, or as many and a later origin
++  // locked lanes arriving up to the window before it, or as many and a later
++  // origin
 +  function automatic logic takes_over(input entrant_t first, input logic [REACH_WIDTH-1:0] first_reach,
 +                                      input entrant_t second, input logic [REACH_WIDTH-1:0] second_reach);
      logic [COUNT_WIDTH-1:0] difference;
@@ -241,9 +247,11 @@
    endfunction
  
 -  // latest locked lane, in two steps
-+  // locked lanes up to the window behind each locked lane, itself included
++  // locked lanes arriving up to the window before each locked lane, itself
++  // included
 +  // One difference serves both lanes of a pair: O_a - O_b lies in 0 to 125
-+  // when b is behind a, and in -125 to 0 when a is behind b.
++  // when b's blocks arrive up to 125 words before a's, and in -125 to 0 when
++  // a's arrive up to 125 words before b's.
 +  always_comb begin
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      behind[lane][lane] = locked[lane];
@@ -263,7 +271,7 @@
 +    end
 +  end
 +
-+  // reference lane, in two steps
++  // reference lane, the pairs in the first step and the rest in the second
    always_comb begin
      for (int i = 0; i < LANES; i++) begin
        round_one[i] = '{valid: locked[i], index: INDEX_WIDTH'(i), origin: origin[i]};
@@ -278,29 +286,34 @@
 +        reach_two[i] = reach_one[2*i];
 +      end
      end
++  end
++
++  always_comb begin
      for (int i = 0; i < LANES / 4; i++) begin
 -      round_three[i] = later(round_two[2*i], round_two[2*i+1]);
-+      if (takes_over(round_two[2*i], reach_two[2*i], round_two[2*i+1], reach_two[2*i+1])) begin
-+        round_three[i] = round_two[2*i+1];
-+        reach_three[i] = reach_two[2*i+1];
++      if (takes_over(pair_winners[2*i], pair_reach[2*i], pair_winners[2*i+1], pair_reach[2*i+1])) begin
++        round_three[i] = pair_winners[2*i+1];
++        reach_three[i] = pair_reach[2*i+1];
 +      end else begin
-+        round_three[i] = round_two[2*i];
-+        reach_three[i] = reach_two[2*i];
++        round_three[i] = pair_winners[2*i];
++        reach_three[i] = pair_reach[2*i];
 +      end
      end
    end
  
 -  assign winner = later(finalists[0], finalists[1]);
-+  assign winner = takes_over(finalists[0], finalist_reach[0], finalists[1], finalist_reach[1]) ? finalists[1] : finalists[0];
++  assign winner = takes_over(round_three[0], reach_three[0], round_three[1], reach_three[1]) ? round_three[1] : round_three[0];
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       finalists <= '0;
-+      finalist_reach <= '0;
+-      finalists <= '0;
++      pair_winners <= '0;
++      pair_reach <= '0;
        latest <= '0;
      end else begin
-       finalists <= round_three;
-+      finalist_reach <= reach_three;
+-      finalists <= round_three;
++      pair_winners <= round_two;
++      pair_reach <= reach_two;
        latest <= winner;
      end
    end
@@ -323,7 +336,7 @@
    always_comb begin
      for (int i = 0; i < LANES; i++) begin
        skew_full[i] = latest.origin - origin[i];
-@@ -86,12 +151,14 @@
+@@ -86,12 +157,14 @@
        target_seq <= '0;
        target_set <= '0;
        target_skew <= '0;
