@@ -190,7 +190,7 @@
  endmodule
 --- a/rtl/fau_tracker_target.sv
 +++ b/rtl/fau_tracker_target.sv
-@@ -15,10 +15,13 @@
+@@ -15,10 +15,15 @@
    output logic [COUNT_WIDTH-1:0]                target_position,
    output logic [SEQ_WIDTH-1:0]                  target_seq,
    output logic [LANES-1:0]                      target_set,
@@ -201,25 +201,31 @@
  
    localparam int INDEX_WIDTH = $clog2(LANES);
 +  localparam int REACH_WIDTH = $clog2(LANES + 1);
++  localparam int PAIRS = LANES * (LANES - 1) / 2;
 +  localparam logic [COUNT_WIDTH-1:0] WINDOW_WRAP = COUNT_WIDTH'((1 << COUNT_WIDTH) - MAX_SKEW);
++  localparam logic [COUNT_WIDTH-1:0] HALF_RANGE = COUNT_WIDTH'(1 << (COUNT_WIDTH - 1));
  
    typedef struct packed {
      logic                   valid;
-@@ -28,49 +31,117 @@
+@@ -26,51 +31,115 @@
+     logic [COUNT_WIDTH-1:0] origin;
+   } entrant_t;
  
-   entrant_t [LANES-1:0] round_one;
-   entrant_t [LANES/2-1:0] round_two;
-+  entrant_t [LANES/2-1:0] pair_winners;
-   entrant_t [LANES/4-1:0] round_three;
+-  entrant_t [LANES-1:0] round_one;
+-  entrant_t [LANES/2-1:0] round_two;
+-  entrant_t [LANES/4-1:0] round_three;
 -  entrant_t [LANES/4-1:0] finalists;
-   entrant_t winner;
+-  entrant_t winner;
    entrant_t latest;
 +  logic [LANES-1:0][LANES-1:0] behind;
 +  logic [COUNT_WIDTH-1:0] pair_difference;
-+  logic [LANES-1:0][REACH_WIDTH-1:0] reach_one;
-+  logic [LANES/2-1:0][REACH_WIDTH-1:0] reach_two;
-+  logic [LANES/2-1:0][REACH_WIDTH-1:0] pair_reach;
-+  logic [LANES/4-1:0][REACH_WIDTH-1:0] reach_three;
++  logic [LANES-1:0][REACH_WIDTH-1:0] reach;
++  logic [PAIRS-1:0] later;
++  logic [LANES-1:0][REACH_WIDTH-1:0] lane_reach;
++  logic [PAIRS-1:0] lane_later;
++  logic [LANES/2-1:0][INDEX_WIDTH-1:0] round_two;
++  logic [LANES/4-1:0][INDEX_WIDTH-1:0] round_three;
++  logic [INDEX_WIDTH-1:0] winner;
    logic [LANES-1:0][COUNT_WIDTH-1:0] skew_full;
    logic [LANES-1:0] aligned;
 +  logic [LANES-1:0] locked_before;
@@ -227,32 +233,28 @@
  
 -  // the later of two locked lanes, by signed origin difference
 -  function automatic entrant_t later(input entrant_t first, input entrant_t second);
-+  // whether the second of two locked lanes takes the place of the first: more
-+  // locked lanes arriving up to the window before it, or as many and a later
-+  // origin
-+  function automatic logic takes_over(input entrant_t first, input logic [REACH_WIDTH-1:0] first_reach,
-+                                      input entrant_t second, input logic [REACH_WIDTH-1:0] second_reach);
-     logic [COUNT_WIDTH-1:0] difference;
-     difference = second.origin - first.origin;
+-    logic [COUNT_WIDTH-1:0] difference;
+-    difference = second.origin - first.origin;
 -    if (second.valid && (!first.valid || (!difference[COUNT_WIDTH-1] && difference != '0))) begin
 -      return second;
-+    if (!second.valid) begin
-+      return 1'b0;
-     end
+-    end
 -    return first;
-+    if (!first.valid || second_reach > first_reach) begin
-+      return 1'b1;
-+    end
-+    return second_reach == first_reach && !difference[COUNT_WIDTH-1] && difference != '0;
++  // position of the pair of lanes first < second among the pair bits
++  function automatic int pair_index(input int first, input int second);
++    return first * (2 * LANES - first - 1) / 2 + second - first - 1;
    endfunction
  
 -  // latest locked lane, in two steps
-+  // locked lanes arriving up to the window before each locked lane, itself
-+  // included
-+  // One difference serves both lanes of a pair: O_a - O_b lies in 0 to 125
-+  // when b's blocks arrive up to 125 words before a's, and in -125 to 0 when
-+  // a's arrive up to 125 words before b's.
-+  always_comb begin
++  // For each locked lane, the locked lanes whose blocks arrive up to the
++  // window before its own, itself included, and for each pair whether the
++  // higher-numbered lane is the later. One difference serves a pair: O_a - O_b
++  // lies in 0 to 125 when b's blocks arrive up to 125 words before a's, in
++  // -125 to 0 when a's arrive up to 125 words before b's, and in -8,191 to -1
++  // when b is the later.
+   always_comb begin
+-    for (int i = 0; i < LANES; i++) begin
+-      round_one[i] = '{valid: locked[i], index: INDEX_WIDTH'(i), origin: origin[i]};
++    later = '0;
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      behind[lane][lane] = locked[lane];
 +    end
@@ -261,64 +263,72 @@
 +        pair_difference = origin[lane] - origin[other];
 +        behind[lane][other] = locked[lane] && locked[other] && pair_difference <= COUNT_WIDTH'(MAX_SKEW);
 +        behind[other][lane] = locked[lane] && locked[other] && (pair_difference == '0 || pair_difference >= WINDOW_WRAP);
++        later[pair_index(lane, other)] = pair_difference[COUNT_WIDTH-1] && pair_difference != HALF_RANGE;
 +      end
-+    end
+     end
 +    for (int lane = 0; lane < LANES; lane++) begin
-+      reach_one[lane] = '0;
++      reach[lane] = '0;
 +      for (int other = 0; other < LANES; other++) begin
-+        reach_one[lane] = reach_one[lane] + REACH_WIDTH'(behind[lane][other]);
++        reach[lane] = reach[lane] + REACH_WIDTH'(behind[lane][other]);
 +      end
 +    end
 +  end
 +
-+  // reference lane, the pairs in the first step and the rest in the second
-   always_comb begin
-     for (int i = 0; i < LANES; i++) begin
-       round_one[i] = '{valid: locked[i], index: INDEX_WIDTH'(i), origin: origin[i]};
-     end
++  // An origin changes only while its lane is not locked, so a lane locked a
++  // cycle earlier still has the origin that its counts were taken from.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      lane_reach <= '0;
++      lane_later <= '0;
++    end else begin
++      lane_reach <= reach;
++      lane_later <= later;
++    end
++  end
++
++  // whether the higher-numbered of two lanes takes the place of the other:
++  // more lanes counted, or as many and the later origin
++  function automatic logic takes_over(input logic [INDEX_WIDTH-1:0] first, input logic [INDEX_WIDTH-1:0] second,
++                                      input logic [LANES-1:0] valid, input logic [LANES-1:0][REACH_WIDTH-1:0] counts,
++                                      input logic [PAIRS-1:0] order);
++    if (!valid[second]) begin
++      return 1'b0;
++    end
++    if (!valid[first] || counts[second] > counts[first]) begin
++      return 1'b1;
++    end
++    return counts[second] == counts[first] && order[pair_index(int'(first), int'(second))];
++  endfunction
++
++  // reference lane in fixed pairs: 0-1, 2-3, 4-5, 6-7, then the winners
++  always_comb begin
      for (int i = 0; i < LANES / 2; i++) begin
 -      round_two[i] = later(round_one[2*i], round_one[2*i+1]);
-+      if (takes_over(round_one[2*i], reach_one[2*i], round_one[2*i+1], reach_one[2*i+1])) begin
-+        round_two[i] = round_one[2*i+1];
-+        reach_two[i] = reach_one[2*i+1];
-+      end else begin
-+        round_two[i] = round_one[2*i];
-+        reach_two[i] = reach_one[2*i];
-+      end
++      round_two[i] = takes_over(INDEX_WIDTH'(2*i), INDEX_WIDTH'(2*i+1), locked_before, lane_reach, lane_later)
++                     ? INDEX_WIDTH'(2*i+1) : INDEX_WIDTH'(2*i);
      end
-+  end
-+
-+  always_comb begin
      for (int i = 0; i < LANES / 4; i++) begin
 -      round_three[i] = later(round_two[2*i], round_two[2*i+1]);
-+      if (takes_over(pair_winners[2*i], pair_reach[2*i], pair_winners[2*i+1], pair_reach[2*i+1])) begin
-+        round_three[i] = pair_winners[2*i+1];
-+        reach_three[i] = pair_reach[2*i+1];
-+      end else begin
-+        round_three[i] = pair_winners[2*i];
-+        reach_three[i] = pair_reach[2*i];
-+      end
++      round_three[i] = takes_over(round_two[2*i], round_two[2*i+1], locked_before, lane_reach, lane_later)
++                       ? round_two[2*i+1] : round_two[2*i];
      end
++    winner = takes_over(round_three[0], round_three[1], locked_before, lane_reach, lane_later)
++             ? round_three[1] : round_three[0];
    end
  
 -  assign winner = later(finalists[0], finalists[1]);
-+  assign winner = takes_over(round_three[0], reach_three[0], round_three[1], reach_three[1]) ? round_three[1] : round_three[0];
- 
+-
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      finalists <= '0;
-+      pair_winners <= '0;
-+      pair_reach <= '0;
        latest <= '0;
      end else begin
 -      finalists <= round_three;
-+      pair_winners <= round_two;
-+      pair_reach <= reach_two;
-       latest <= winner;
-     end
-   end
- 
--  // skews against the latest lane, refused above the window
+-      latest <= winner;
++      latest <= '{valid: locked_before[winner], index: winner, origin: origin[winner]};
++    end
++  end
++
 +  // lanes locked when the reference was chosen
 +  // A lane that locked since then can look refused against a reference that
 +  // did not count it, so only lanes locked two cycles earlier are refused.
@@ -329,14 +339,15 @@
 +    end else begin
 +      locked_before <= locked;
 +      locked_counted <= locked_before;
-+    end
-+  end
-+
+     end
+   end
+ 
+-  // skews against the latest lane, refused above the window
 +  // skews against the reference, refused when negative or above the window
    always_comb begin
      for (int i = 0; i < LANES; i++) begin
        skew_full[i] = latest.origin - origin[i];
-@@ -86,12 +157,14 @@
+@@ -86,12 +155,14 @@
        target_seq <= '0;
        target_set <= '0;
        target_skew <= '0;
