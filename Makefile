@@ -582,6 +582,86 @@ $(ECO_SRC)/done.$(ECO_SOURCES_KEY): $(ECO_PATCHES) $(ECO_RELEASED) scripts/eco_d
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(ECO) TOP_RTL="$(ECO_RTL)"
 
+# the patch on the routed top of release 1.0: the changed registers' cones
+# of the patched netlist copied into the database, placed, clocked, chained,
+# repaired and routed with every other cell in place, then the final report
+# and GDS merge of the layout flow in a variant of their own
+ECO_LAYOUT := $(ECO)/layout
+ECO_WORK := $(ECO)/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/fau_top/functional
+ECO_SYNTH_NETLIST := $(ECO)/fau_top/synth/fau_top.v
+ECO_FINAL_DEF := $(ECO)/final.def
+ECO_FINAL_NETLIST := $(ECO)/final.v
+ECO_GDS := $(ECO)/final.gds
+ECO_SIGNOFF ?= $(BUILD)/signoff/fau_top_eco
+ECO_CONES = $(PYTHON) scripts/eco_cones.py --lef $(TOP_LEFS) --liberty $(SLOW_LIBS) --old $(TOP_NETLIST) \
+  --new $(ECO_SYNTH_NETLIST) --database $(TOP_FINAL_NETLIST)
+ECO_LAYOUT_KEY := $(call key,scripts/eco_cones.py $(TOP_FLOW_SCRIPTS)/functional_eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+  tools/top_synth.tcl tools/top.mk,$(ECO_SOURCES_KEY)$(LANE_VIEWS_DONE)$(TOP_FINAL_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
+ECO_GDS_KEY := $(call key,flow/scripts/gds_pins.py,$(ECO_LAYOUT_KEY)$(LANE_GDS_DONE))
+
+.PHONY: eco-layout eco-gds eco-signoff
+
+eco-layout: $(ECO)/layout.$(ECO_LAYOUT_KEY)
+eco-gds: $(ECO)/gds.$(ECO_GDS_KEY)
+
+$(ECO)/layout.$(ECO_LAYOUT_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=functional
+$(ECO)/layout.$(ECO_LAYOUT_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
+	$(MAKE) --no-print-directory eco-synth
+	rm -rf $(ECO)/layout.* $(ECO)/gds.* $(ECO_LAYOUT) $(ECO_WORK)
+	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS)
+	$(ECO_CONES) --report $(ECO_LAYOUT)/cones.rpt --tcl $(ECO_LAYOUT)/edits.tcl
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(ECO_LAYOUT)/$(mode).sdc;)
+	ECO_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_EDITS=$(abspath $(ECO_LAYOUT))/edits.tcl ECO_OUT=$(abspath $(ECO_LAYOUT)) \
+	  ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  ECO_FUNC_SDC=$(ECO_LAYOUT)/func.sdc ECO_SHIFT_SDC=$(ECO_LAYOUT)/shift.sdc \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call route_script,$(TOP_FLOW_SCRIPTS)/functional_eco.tcl,$(ECO_LAYOUT)/eco.log)
+	grep '^functional eco:' $(ECO_LAYOUT)/eco.log | grep -v ' ahead of '
+	$(call route_violations,$(ECO_LAYOUT)/eco.log)
+	cp $(ECO_LAYOUT)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call layout_flow,$(TOP_CONFIG),$(ECO_WORK),do-6_final.sdc do-6_report) > $(ECO_LAYOUT)/final.log 2>&1
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
+	touch $@
+
+$(ECO)/gds.$(ECO_GDS_KEY): private FLOW_ARGS = $(TOP_FLOW_ARGS) FLOW_VARIANT=functional
+$(ECO)/gds.$(ECO_GDS_KEY): $(ECO)/layout.$(ECO_LAYOUT_KEY) $(LANE_GDS_DONE)
+	rm -f $(ECO)/gds.*
+	$(call layout_flow,$(TOP_CONFIG),$(ECO_WORK),do-gds) > $(ECO_LAYOUT)/gds.log 2>&1
+	$(PYTHON) flow/scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+	touch $@
+
+# the exceptions of the ECO's frozen check: the cells it removed and the flops
+# it added, which the sign-off configuration includes; eco-signoff fails where
+# the committed list is not the one that the layout gives
+ECO_FROZEN := signoff/fau_top_eco.frozen.toml
+eco_frozen = $(PYTHON) scripts/eco_frozen.py --removed $(ECO_LAYOUT)/removed.txt --added-flops $(ECO_LAYOUT)/added_flops.txt --out $(1)
+
+.PHONY: eco-frozen
+eco-frozen: eco-layout
+	$(call eco_frozen,$(ECO_FROZEN))
+
+# the ECO's layout as the routed top that the own checks, views and hand-off read
+ECO_ROUTED = ROUTED_KEY=$(ECO_LAYOUT_KEY) ROUTED_STAGE=$(ECO)/layout.$(ECO_LAYOUT_KEY) ROUTED_DB=$(ECO_RESULTS)/6_final.odb \
+  ROUTED_DEF=$(ECO_FINAL_DEF) ROUTED_NETLIST=$(ECO_FINAL_NETLIST) ROUTED_GDS=$(ECO_GDS) ROUTED_GDS_STAGE=$(ECO)/gds.$(ECO_GDS_KEY) \
+  ROUTED_DIR=$(ECO) ROUTED_IMAGE=doc/images/fau_top_eco_routed.png ROUTED_SIGNOFF=$(ECO_SIGNOFF) \
+  ROUTED_STAMPS="eco-sources=$(ECO_SRC)/done.$(ECO_SOURCES_KEY) eco-layout=$(ECO)/layout.$(ECO_LAYOUT_KEY) eco-gds=$(ECO)/gds.$(ECO_GDS_KEY)"
+
+# the top's own checks on the ECO's layout, then its sign-off configuration
+eco-signoff: eco-gds
+	$(call eco_frozen,$(ECO)/frozen.toml)
+	cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) is not the layout's list (make eco-frozen)"; exit 1; }
+	status=0; \
+	for check in $(TOP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_ROUTED) || status=1; done; \
+	echo $$status > $(ECO)/own_checks.status
+	signoff run signoff/fau_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF) > $(ECO)/signoff.log 2>&1; \
+	  status=$$?; tail -n 1 $(ECO)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(ECO)/own_checks.status)" = 0 ]
+
 # abstract, timing views and extracted wires of the routed top, one corner a
 # session, from constraints without the port drivers
 TOP_VIEWS := $(ROUTED_DIR)/views
