@@ -653,12 +653,16 @@ ECO_ROUTED = ROUTED_KEY=$(ECO_LAYOUT_KEY) ROUTED_STAGE=$(ECO)/layout.$(ECO_LAYOU
   ROUTED_STAMPS="eco-sources=$(ECO_SRC)/done.$(ECO_SOURCES_KEY) eco-layout=$(ECO)/layout.$(ECO_LAYOUT_KEY) eco-gds=$(ECO)/gds.$(ECO_GDS_KEY)"
 
 # the top's own checks on the ECO's layout, then its sign-off configuration
-eco-signoff: eco-gds
-	$(call eco_frozen,$(ECO)/frozen.toml)
-	cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) is not the layout's list (make eco-frozen)"; exit 1; }
+.PHONY: eco-checks
+eco-checks: eco-gds
 	status=0; \
 	for check in $(TOP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_ROUTED) || status=1; done; \
 	echo $$status > $(ECO)/own_checks.status
+
+eco-signoff: eco-gds
+	$(call eco_frozen,$(ECO)/frozen.toml)
+	cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) is not the layout's list (make eco-frozen)"; exit 1; }
+	-$(MAKE) --no-print-directory eco-checks
 	signoff run signoff/fau_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF) > $(ECO)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(ECO)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(ECO)/own_checks.status)" = 0 ]
 
@@ -686,7 +690,9 @@ $(ROUTED_DIR)/views.$(TOP_VIEWS_KEY): $(ROUTED_STAGE)
 # the hand-off set of both levels in one folder, assembled from the build that
 # the sign-off command judged: GDS, netlists, the constraints of both modes,
 # abstract, timing view and extracted wires of each corner, timing, clock, IR
-# and power reports, and a manifest of every file
+# and power reports, and a manifest of every file; make handoff takes the top
+# of release 1.1 (the ECO's layout) and handoff-views alone the routed top
+# that the ROUTED_* variables name, release 1.0's by default
 # handoff-views only assembles, so it runs on any finished build, whatever
 # commit its stage keys belong to, and fails on any input that is missing.
 HANDOFF := $(BUILD)/handoff
@@ -741,8 +747,9 @@ HANDOFF_STAMPS = lane-synth=$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY) lane-floorplan=
 
 .PHONY: handoff-views check-handoff-fails
 
-handoff: top-gds top-views lane-gds lane-views
-	$(MAKE) --no-print-directory handoff-views
+handoff: eco-gds lane-gds lane-views
+	$(MAKE) --no-print-directory top-views $(ECO_ROUTED)
+	$(MAKE) --no-print-directory handoff-views $(ECO_ROUTED)
 
 handoff-views:
 	$(HANDOFF_SCRIPT) inputs $(HANDOFF_INPUTS)
@@ -802,7 +809,7 @@ check-handoff-fails:
 # the routed top in sixteen colours
 top-routed-image: $(ROUTED_STAGE)
 	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(abspath $(ROUTED_DEF)) IMAGE_FILE=$(abspath $(ROUTED_DIR)/routed.png) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/image.tcl > $(TOP)/routed_image.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/image.tcl > $(ROUTED_DIR)/routed_image.log 2>&1
 	convert $(ROUTED_DIR)/routed.png -colors 16 PNG8:$(ROUTED_IMAGE)
 
 
