@@ -160,36 +160,6 @@ if {[dict size $placed] != [llength $eco::new_cells]} {
   error "functional eco: [expr {[llength $eco::new_cells] - [dict size $placed]}] new cells share no net with a placed cell"
 }
 
-# each new flop on the clock leaf of the nearest flop that shares its clock
-# in the patched netlist, and right ahead of that flop in its scan chain, so
-# that it lies inside the chain wherever the flop stands in it
-proc distance {first second} {
-  set a [$first getBBox]
-  set b [$second getBBox]
-  expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}
-}
-
-foreach {name pairs} $eco::siblings {
-  set flop [$block findInst $name]
-  set nearest ""
-  foreach pair $pairs {
-    set sibling [$block findInst [lindex $pair 0]]
-    if {$nearest eq "" || [distance $flop $sibling] < [distance $flop $nearest]} {
-      set nearest $sibling
-    }
-  }
-  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
-  set scan_in [$nearest findITerm SI]
-  set chain [$scan_in getNet]
-  set output [[$flop findITerm QN] getNet]
-  $scan_in disconnect
-  $scan_in connect $output
-  [$flop findITerm SI] connect $chain
-  lappend eco::touched $chain $output [[$flop findITerm SE] getNet]
-  puts "functional eco: $name on [[[$flop findITerm CLK] getNet] getName] ahead of [$nearest getName]"
-}
-
 # every start cell stays where it stands while new cells are legalized
 proc hold_start_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -238,14 +208,75 @@ proc reroute {nets} {
   detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -verbose 1
 }
 
+set ::rerouted {}
+
+# each new flop on the nearest clock leaf of its domain, at most three new
+# flops to a leaf, and right ahead of a flop of that leaf in its scan chain,
+# so that it lies inside the chain wherever that flop stands in it; joined
+# before the new cells are spread, so that the placer pulls each flop towards
+# its leaf
+# Joined to the leaf of the nearest flop of its domain instead, 35 clock pins
+# broke the 60 ps slew limit at TT. Joined after the spreading, with four
+# flops to a leaf, the second target stage missed setup by 228 ps at SS.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "functional eco: clock net [$net getName] has no driver"
+}
+
+set leaf_flops {}
+foreach {name pairs} $eco::siblings {
+  set flop [$block findInst $name]
+  lassign [centre $flop] x y
+  set choices {}
+  foreach pair $pairs {
+    set sibling [$block findInst [lindex $pair 0]]
+    set leaf [[$sibling findITerm CLK] getNet]
+    lassign [centre [leaf_driver $leaf]] leaf_x leaf_y
+    lappend choices [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $sibling $leaf]
+  }
+  set chosen ""
+  foreach choice [lsort -integer -index 0 $choices] {
+    set leaf_name [[lindex $choice 2] getName]
+    if {![dict exists $leaf_flops $leaf_name] || [dict get $leaf_flops $leaf_name] < 3} {
+      set chosen $choice
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "functional eco: every clock leaf of $name has three new flops"
+  }
+  lassign $chosen length sibling leaf
+  dict incr leaf_flops [$leaf getName]
+  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm SE] connect [[$sibling findITerm SE] getNet]
+  set scan_in [$sibling findITerm SI]
+  set chain [$scan_in getNet]
+  set output [[$flop findITerm QN] getNet]
+  $scan_in disconnect
+  $scan_in connect $output
+  [$flop findITerm SI] connect $chain
+  lappend eco::touched $chain $output [[$flop findITerm SE] getNet] $leaf
+  puts [format "functional eco: %s on %s, %.1f um from its buffer, ahead of %s" $name [$leaf getName] \
+    [expr {double($length) / [$block getDefUnits]}] [$sibling getName]]
+}
+
 # the new cells spread by the global placer around their first places, the
 # start cells locked as obstacles
 # Legalized straight from the first places, the new cells piled up in the
 # control band, and the incremental global route left 2,413 tracks over
 # capacity; spread first, it left 83.
-set ::rerouted {}
 hold_start_cells
 global_placement -incremental -density 0.6
+
 detailed_placement
 check_placement -verbose
 reroute $eco::touched
