@@ -94,57 +94,62 @@
      end
 --- a/rtl/fau_top.sv
 +++ b/rtl/fau_top.sv
-@@ -78,6 +78,7 @@
+@@ -78,6 +78,9 @@
    logic [LANES-1:0][OFFSET_WIDTH-1:0] offset;
    logic [LANES-1:0] lock_loss;
    logic [LANES-1:0][SKEW_WIDTH-1:0] target_skew;
-+  logic [LANES-1:0] refused;
++  logic [LANES-1:0] target_refused;
++  logic [LANES-1:0] switch_refused;
++  logic [LANES-1:0] read_refused;
    logic target_follow;
    logic switch_armed;
    logic [COUNT_WIDTH-1:0] switch_count;
-@@ -441,6 +442,7 @@
+@@ -441,6 +444,8 @@
      .offset            (offset),
      .lock_loss         (lock_loss),
      .target_skew       (target_skew),
-+    .refused           (refused),
++    .target_refused    (target_refused),
++    .switch_refused    (switch_refused),
      .target_follow     (target_follow),
      .switch_armed      (switch_armed),
      .switch_count      (switch_count),
-@@ -723,6 +725,7 @@
+@@ -479,12 +484,16 @@
+     .target_skew       (target_skew),
+     .target_follow     (target_follow),
+     .lane_enabled      (lane_enabled),
++    .locked            (locked),
++    .switch_refused    (switch_refused),
++    .target_refused    (target_refused),
+     .ram_write_enable  (ram_write_enable),
+     .ram_write_address (ram_write_address),
+     .ram_read_enable   (ram_read_enable),
+     .ram_read_address  (ram_read_address),
+     .ram_read_data     (ram_read_data),
+     .read_delay        (read_delay),
++    .read_refused      (read_refused),
+     .switch_done       (switch_done),
+     .capture_valid     (capture_valid),
+     .capture_count     (capture_count),
+@@ -723,6 +732,7 @@
      .lane_offset         (offset_value),
      .lane_logical        (lane_logical),
      .lane_read_delay     (read_delay),
-+    .lane_refused        (refused),
++    .lane_refused        (read_refused),
      .pilot_lock          (pilot_lock),
      .pilot_phase         (pilot_phase),
      .lock_loss           (lock_loss),
 --- a/rtl/fau_tracker.sv
 +++ b/rtl/fau_tracker.sv
-@@ -21,6 +21,7 @@
+@@ -21,6 +21,8 @@
    output logic [LANES-1:0][OFFSET_WIDTH-1:0]    offset,
    output logic [LANES-1:0]                      lock_loss,
    output logic [LANES-1:0][SKEW_WIDTH-1:0]      target_skew,
-+  output logic [LANES-1:0]                      refused,
++  output logic [LANES-1:0]                      target_refused,
++  output logic [LANES-1:0]                      switch_refused,
    output logic                                  target_follow,
    output logic                                  switch_armed,
    output logic [COUNT_WIDTH-1:0]                switch_count,
-@@ -62,6 +63,7 @@
-   logic [COUNT_WIDTH-1:0] target_position;
-   logic [SEQ_WIDTH-1:0] target_seq;
-   logic [LANES-1:0] target_set;
-+  logic [LANES-1:0] target_refused;
- 
-   logic reference_valid;
-   logic [COUNT_WIDTH-1:0] reference_origin;
-@@ -70,6 +72,7 @@
-   logic [SEQ_WIDTH-1:0] switch_seq;
-   logic [COUNT_WIDTH-1:0] switch_origin;
-   logic [LANES-1:0] switch_set;
-+  logic [LANES-1:0] switch_refused;
-   logic [LANES-1:0] commit_set;
- 
-   logic trigger_due;
-@@ -152,7 +155,8 @@
+@@ -152,7 +154,8 @@
      .target_position (target_position),
      .target_seq      (target_seq),
      .target_set      (target_set),
@@ -154,7 +159,7 @@
    );
  
    // block events of the reference alignment
-@@ -302,6 +306,7 @@
+@@ -302,6 +305,7 @@
        switch_seq <= '0;
        switch_origin <= '0;
        switch_set <= '0;
@@ -162,7 +167,7 @@
        switch_skew <= '0;
        switch_shift <= '0;
      end else if (switch_fire) begin
-@@ -322,6 +327,7 @@
+@@ -322,6 +326,7 @@
          switch_seq <= target_seq;
          switch_origin <= target_origin;
          switch_set <= target_set;
@@ -170,24 +175,6 @@
          switch_skew <= target_skew;
          switch_shift <= shift_words;
        end
-@@ -330,4 +336,17 @@
- 
-   assign switch_phase = switch_origin[BLOCK_BITS-1:0];
- 
-+  // lanes refused by the reference in force, which moves with the switches
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      refused <= '0;
-+    end else if (switch_fire) begin
-+      refused <= switch_refused & locked;
-+    end else if (target_follow) begin
-+      refused <= target_refused;
-+    end else begin
-+      refused <= refused & locked;
-+    end
-+  end
-+
- endmodule
 --- a/rtl/fau_tracker_target.sv
 +++ b/rtl/fau_tracker_target.sv
 @@ -15,10 +15,15 @@
@@ -362,3 +349,46 @@
        for (int i = 0; i < LANES; i++) begin
          target_skew[i] <= aligned[i] ? skew_full[i][SKEW_WIDTH-1:0] : '0;
        end
+--- a/rtl/fau_window.sv
++++ b/rtl/fau_window.sv
+@@ -17,12 +17,16 @@
+   input  logic [LANES-1:0][SKEW_WIDTH-1:0]      target_skew,
+   input  logic                                  target_follow,
+   input  logic [LANES-1:0]                      lane_enabled,
++  input  logic [LANES-1:0]                      locked,
++  input  logic [LANES-1:0]                      switch_refused,
++  input  logic [LANES-1:0]                      target_refused,
+   output logic                                  ram_write_enable,
+   output logic [ADDRESS_WIDTH-1:0]              ram_write_address,
+   output logic [LANES-1:0]                      ram_read_enable,
+   output logic [LANES-1:0][ADDRESS_WIDTH-1:0]   ram_read_address,
+   input  logic [LANES-1:0][WORD_WIDTH-1:0]      ram_read_data,
+   output logic [LANES-1:0][SKEW_WIDTH-1:0]      read_delay,
++  output logic [LANES-1:0]                      read_refused,
+   output logic                                  switch_done,
+   output logic                                  capture_valid,
+   output logic [COUNT_WIDTH-1:0]                capture_count,
+@@ -137,6 +141,23 @@
+     end
+   end
+ 
++  // refused lanes, moved with the read skews so that both show one reference
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      read_refused <= '0;
++    end else begin
++      for (int i = 0; i < LANES; i++) begin
++        if (switch_hit) begin
++          read_refused[i] <= switch_refused[i] && locked[i];
++        end else if (lane_enabled[i] || !target_follow) begin
++          read_refused[i] <= read_refused[i] && locked[i];
++        end else begin
++          read_refused[i] <= target_refused[i];
++        end
++      end
++    end
++  end
++
+   // slots read again after the latest lane moved later
+   // A switch adds its shift to the repeats still owed by an earlier one, and a
+   // switch to an earlier lane pays them back first.
