@@ -386,8 +386,8 @@ LANE_INFO gives the offset applied to the shifter, the logical lane of
 the lane's order entry (0 without an entry), the read delay (2 to 127) and the
 tracked pilot phase. Its bit 7 is 1 while the lane is locked and refused by
 the reference in force, because its skew against that reference lies outside
-0 to 125 words, and its read delay then shows 2. The bit changes at the
-switches that move the read delays, and up to three clk_half cycles after a
+0 to 125 words, and its read delay then shows 2. The bit changes on the same
+core edge as the read delay field, and up to three clk_half cycles after a
 change of the lane's lock state, so one snapshot can show STATUS and bit 7 that
 far apart (specification, Lanes beyond the window). Release 1.0 reads 0 in
 bit 7. The snapshot registers read 0 after a core reset until the

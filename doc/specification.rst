@@ -615,12 +615,12 @@ refusal starts at the switch to the reference.
 
 A refused lane stays present and locked, and no counter counts the refusal.
 Bit 7 of its LANE_INFO register is 1 while it is locked and refused, and its
-read delay field shows 2, the delay at which it is read. The bit follows the
-reference in force, as the read delays do. It rises at the switch that
-refuses the lane, or, while no switch is armed, three clk_half cycles after
-the lane locks at an origin that the reference in force refuses. It falls one
-clk_half cycle after the lane leaves LOCKED, or at a switch to a reference
-that aligns it. It takes no part in
+read delay field shows 2, the delay at which it is read. The bit is kept in
+the reorder window beside the read skews and changes on the same core edge
+as the lane's read delay. It rises at the switch that refuses the lane, or,
+while no switch is armed, three clk_half cycles after the lane locks at an
+origin that the reference in force refuses. It falls within a clk_half cycle
+after the lane leaves LOCKED, or at a switch to a reference that aligns it. It takes no part in
 the decisions at the reference's frame starts while no further switch waits,
 so the first of them with a known order removes its order entry. While it
 keeps the entry, its logical lane of ``fec_data`` carries words that are not
