@@ -199,3 +199,97 @@ Later changes found by the implementation add rows here.
        routes with no violation.
      - +test=lanes (seed 18); +test=latency and +test=lanes pass at seeds 1
        to 60 outside the bench's own draw
+
+Release 1.1 change
+------------------
+
+The change of the tracker's reference to the lane with the most locked lanes
+within the window before it was reviewed against the requirements, the
+specification and the plan of the change, before its RTL was written. The
+review worked ties, groups that lose and regain lanes, lanes that relock
+between groups, switches next to frame starts, the wrap of the 14-bit origins
+and the select path at both clk_half phases.
+
+.. list-table:: Release 1.1 change review
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Eight lanes lock at one origin, lane 0 at lag 0 and the others at lag
+       1. The tie keeps lane 0 as the reference, whose token reaches the
+       tracker one core cycle before the others', so at one clk_half phase
+       the seven other claims would miss every frame-start decision.
+     - high
+     - None. The decision edge follows the common write count at the
+       reference's block position, timed for the latest copy's token, so a
+       reference at lag 0 takes the same edge as one at lag 1.
+     - +test=ties (after +test=offsets, seed 5), both clk_half phases and mixed lags
+   * - E2
+     - LANE_INFO bit 7 taken from the target stage shows lanes as refused up
+       to 67 words before the switch that moves their read delays, and
+       pulses for two clk_half cycles on a lane that locks within the window,
+       because the reference it is compared with was chosen before the lane
+       locked.
+     - medium
+     - Bit 7 follows the reference in force: the reorder window keeps it
+       beside the read skews and loads the target's refusals or the armed
+       switch's with them. Only lanes locked when the reference was chosen
+       are refused. The specification gives the bit's timing. A first
+       version loaded the bit in the tracker at the switch, and the bench's
+       snapshot sweeps saw the read delays move one snapshot edge earlier.
+     - +test=refused_bit (after +test=order, seed 2), snapshot sweeps across a handover, a lock and a loss
+   * - E3
+     - Two lane faults 8 words apart send the target to the other group and
+       back while a switch is armed. The specification did not say whether
+       the armed switch fires.
+     - medium
+     - Specified as built: an armed switch fires with the lanes, skews and
+       order that it took when armed, and a later change is a further
+       switch.
+     - +test=group_moves (after +test=latest, seed 8), a switch armed and then reversed
+   * - E4
+     - A move later by 140 words owes 140 repeats, which the cap of 127
+       cuts, so 13 repeated words and a second block start for one sequence
+       number go out with ``fec_valid`` high, against the interface
+       specification.
+     - medium
+     - Specified: words repeated beyond the 127th go out with ``fec_valid``
+       high while ``fec_aligned`` is low. The interface specification says
+       the same.
+     - +test=group_moves, moves of 127 and 150 to 250 words
+   * - E5
+     - A refused lane relocks 40 words after a group of seven. The
+       specification gave three different edges for ``fec_aligned`` to rise,
+       and missed that a lane relocking 130 words after the group's first
+       lane refuses that lane.
+     - medium
+     - Specified: a lane arriving after the reference with at least its count
+       becomes the reference through a switch, which can refuse the group's
+       first lanes, and ``fec_aligned`` rises at the first frame start with
+       all eight lanes and a known order decided after the last switch.
+     - +test=groups (after +test=skew, seed 6), a lane relocking 40 words later and a lane pushing the earliest out
+   * - E6
+     - Three tied lanes 5,500 words apart, or two exactly 8,192 apart: the
+       reference depends on the pairing and on the operand order, which the
+       specification did not give.
+     - low
+     - Specified: the fixed pairs, the operand order and the equal-origin
+       rule (the lower-numbered lane).
+     - +test=ties, tied pairs 5,500 words apart in all eight numberings and groups 8,192 words apart
+   * - E7
+     - The counts and three rounds in one clk_half stage add about 15 logic
+       levels and 1,500 to 2,000 cells to the routed top, with no timing or
+       size figure in the plan.
+     - low
+     - The first stage registers each lane's count and the pairwise order
+       of the origins, both taken from one subtraction per pair, and the
+       second runs all three rounds on lane indices. A first layout with the
+       pair round in the first stage missed setup by 38.8 ps at SS; with the
+       split, synthesis leaves 344 ps on the first stage with ideal wires, and
+       the ECO copies 2,340 cells into the routed top.
+     - run records eco_layout_1 and eco_layout_2, sign-off slack
