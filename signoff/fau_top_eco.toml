@@ -149,10 +149,6 @@ module = "fau_sync"
 reason = "unchanged by the ECO"
 
 [[mutants.keep]]
-module = "fau_top"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
 module = "fau_tracker_lane"
 reason = "unchanged by the ECO"
 
