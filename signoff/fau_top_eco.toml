@@ -28,12 +28,12 @@ reason = "The exceptions (signoff/fau_top_eco.frozen.toml) are the cells that th
 # the ECO's own targets
 # The first estimate, before any layout run, took the patched synthesis's
 # 1,820 cells over release 1.0 and a fifth more for repair: 2,600 cells added,
-# 500 removed, none moved and 3,500 nets routed again. The first run of the
-# patch as it now stands (run record eco_layout_1) added 2,767 cells, removed
-# 463 and routed 5,015 nets again: the copied cones drive longer wires than
+# 500 removed, none moved and 3,500 nets routed again. The first layout that
+# met timing (run record eco_layout_1, run 3) added 2,767 cells, removed 463
+# and routed 5,015 nets again: the copied cones drive longer wires than
 # synthesis assumed (423 repair buffers), and the router took about 1,200 nets
 # beside the changed ones again. The bounds below are that run's figures with
-# about 5% of room.
+# about 5% of room, set before the layout of run record eco_layout_2.
 [[goal]]
 figure = "cells_added"
 max = 2900
