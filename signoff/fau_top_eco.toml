@@ -110,18 +110,12 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through the reset synchronizer of their domain"
 
-# The mutants are drawn in the units that the ECO changes. The others are
+# The mutants are drawn in the units that the ECO changes (the tracker and its
+# target stage, the reorder window, the statistics and the bus slave) and in
+# the small wrappers that release 1.0's draw covered. The other units are
 # unchanged since release 1.0, whose sign-off drew its mutants over them.
 [[mutants.keep]]
 module = "fau_advance"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_clock_gate"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_clock_mux"
 reason = "unchanged by the ECO"
 
 [[mutants.keep]]
@@ -137,18 +131,6 @@ module = "fau_crossbar"
 reason = "unchanged by the ECO"
 
 [[mutants.keep]]
-module = "fau_handshake"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_reset_sync"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_sync"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
 module = "fau_tracker_lane"
 reason = "unchanged by the ECO"
 
@@ -157,33 +139,9 @@ module = "fau_tracker_order"
 reason = "unchanged by the ECO"
 
 [[mutants.keep]]
-module = "fau_window"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
 module = "fau_window_ram"
 reason = "unchanged by the ECO"
 
 [[mutants.keep]]
 module = "fau_lane"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_elastic_fifo"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_shifter"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_marker_search"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_desc_check"
-reason = "unchanged by the ECO"
-
-[[mutants.keep]]
-module = "fau_pilot_corr"
 reason = "unchanged by the ECO"
