@@ -15,6 +15,33 @@ both levels from a clean checkout, ran the project's own checks on them and
 then the whole sign-off of the partition and of the top. Timing at the ports
 comes from the hand-off's own timing reports on the same layout.
 
+Release 1.1
+===========
+
+Release 1.1 changes the tracker's choice of reference lane as a functional
+ECO on the routed top of release 1.0. The reference is now the lane with the
+most locked lanes within the window before it, so that a single lane far
+from the others is refused alone, and LANE_INFO bit 7 shows a refused lane
+(specification, Lock and block tracker and Lanes beyond the window). Where
+all locked lanes lie within 125 words of each other, both releases behave
+the same.
+
+For the chip the change is confined to the inside of ``fau_top``:
+
+* The pins, their order and shapes, the outline and the LEF abstract are
+  those of release 1.0. The sign-off command's frozen check compares them
+  with the 1.0 layout, and every start cell outside the changed cones keeps
+  its place.
+* The partitions are unchanged: ``fau_lane``'s GDS, LEF, Liberty and netlist
+  are release 1.0's.
+* The top's GDS, netlists, Liberty views and SPEF are new. The ECO removed
+  463 cells and added 2,766 beside the tracker, 108 of them flops on clock
+  leaves of their domains and in the top's scan chains (run record
+  eco_layout_1).
+* The port budgets and constraints are unchanged. The figures of the tables
+  below are release 1.0's (run signoff_2) until the release runs of 1.1 are
+  recorded.
+
 Hand-off set
 ============
 
