@@ -1512,41 +1512,6 @@ class Patch:
         return lines[:5]
 
 
-def check(arguments, cells, library):
-    """the edited netlist against the patched one, and against the 1.0 database where the patch left a pin alone"""
-    old = Netlist(arguments.old, cells)
-    new = Netlist(arguments.new, cells)
-    database = Netlist(arguments.database, cells)
-    edited = Netlist(arguments.check, cells)
-    canon = Canon()
-    old_points, _ = endpoints(old, Cones(old, canon, library))
-    new_points, _ = endpoints(new, Cones(new, canon, library))
-    database_points, _ = endpoints(database, Cones(database, canon, library))
-    edited_points, _ = endpoints(edited, Cones(edited, canon, library))
-    failures = []
-    equal = 0
-    kept = 0
-    for key, value in sorted(new_points.items()):
-        if key not in edited_points:
-            failures.append(f"{key[0]} {key[1]} {key[2]}: missing in the edited netlist")
-        elif edited_points[key] == value:
-            equal += 1
-        elif old_points.get(key) == value and database_points.get(key) == edited_points[key]:
-            kept += 1
-        else:
-            failures.append(f"{key[0]} {key[1]} {key[2]}: cone differs")
-    extra = sorted(key for key in edited_points if key not in new_points
-                   and not (key[0] == "register" and key[1].startswith("scan_lockup_")))
-    for key in extra:
-        failures.append(f"{key[0]} {key[1]} {key[2]}: not in the patched netlist")
-    for failure in failures[:50]:
-        print(f"eco check: {failure}")
-    status = "PASS" if not failures else "FAIL"
-    print(f"eco check: {status}, {equal} pins equal to the patched netlist, {kept} as in the 1.0 database, "
-          f"{len(failures)} failures")
-    return 0 if not failures else 1
-
-
 def main():
     parser = argparse.ArgumentParser(description="changed register cones between two synthesized netlists, "
                                      "and the database edits that copy them into the routed top")
@@ -1555,19 +1520,14 @@ def main():
     parser.add_argument("--old", required=True, help="1.0 synthesized netlist")
     parser.add_argument("--new", required=True, help="patched synthesized netlist")
     parser.add_argument("--database", required=True, help="1.0 routed netlist")
-    parser.add_argument("--report", help="report of changed, added and removed registers")
-    parser.add_argument("--tcl", help="database edits")
+    parser.add_argument("--report", required=True, help="report of changed, added and removed registers")
+    parser.add_argument("--tcl", required=True, help="database edits")
     parser.add_argument("--no-reuse", dest="reuse", action="store_false",
                         help="copy every cone gate, reusing no database net but the leaves")
-    parser.add_argument("--check", help="edited netlist to compare with the patched one")
     arguments = parser.parse_args()
 
     cells = read_lef(arguments.lef)
     library = Library(read_functions(arguments.liberty))
-    if arguments.check:
-        return check(arguments, cells, library)
-    if not arguments.report or not arguments.tcl:
-        parser.error("--report and --tcl are needed without --check")
     patch = Patch(Netlist(arguments.old, cells), Netlist(arguments.new, cells),
                   Netlist(arguments.database, cells), library, arguments)
     patch.compare()
