@@ -46,4 +46,4 @@ signoff_2,both,make signoff,85.0,0.0,12.7,0,0,5026,36241,signoff_2.rst
 release_1,both,release runs,85.0,0.0,12.7,0,0,5026,36241,release_1.rst
 eco_layout_1,fau_top_eco,ECO layout (method; five runs),26.1,0.0,7.7,0,0,-,38544,eco_layout_1.rst
 eco_layout_2,fau_top_eco,ECO layout of the final patch,25.4,0.0,7.1,0,0,-,38641,eco_layout_2.rst
-eco_signoff_1,fau_top_eco,make eco-signoff (goals fail: nets_rerouted; mutants open),60.0,0.0,13.8,0,0,70567,38641,eco_signoff_1.rst
+eco_signoff_1,fau_top_eco,make eco-signoff (goals fail: nets_rerouted; mutants open),60.0,0.0,13.8,0,0,5300,38641,eco_signoff_1.rst

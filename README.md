@@ -43,8 +43,14 @@ are not changed. `signoff/fau_top_eco.toml` signs the ECO off with the top's
 locked limits, a frozen table against the 1.0 layout and its own goals. The
 change had its own design review (`doc/design_review.rst`, rows E1 to E7),
 and the run records `eco_layout_1` and `eco_layout_2` give the ECO's layout
-runs. The release runs of 1.1 have not been made yet, so release 1.0 stays
-the signed-off release.
+runs. Its first whole sign-off (run record `eco_signoff_1`, on the
+development build of run `signoff_2`) passed 28 checks, among them frozen,
+equivalence with the patched netlist and the RTL, slack at every corner
+(+60.0 ps setup at SS, +13.8 ps hold at FF), clocks, IR drop, DRC and LVS,
+and every own check of the top passed on the ECO's layout; it ended in
+SIGNOFF FAIL on one own goal, 5,410 nets routed again against 5,300, with the
+mutant check open. Both stand in `signoff/pending`. The release runs of 1.1
+have not been made yet, so release 1.0 stays the signed-off release.
 
 ## RTL freeze
 
@@ -122,7 +128,8 @@ which carries a 10% derate, so they are estimates there.
 - The ECO's own goals for cells added and nets routed again were raised after
   the first layout that met timing exceeded the first estimate (run record
   eco_layout_1; the bounds and their history stand in
-  `signoff/fau_top_eco.toml`).
+  `signoff/fau_top_eco.toml`). The final patch's layout still routes 5,410
+  nets again against the raised 5,300 (`signoff/pending`).
 - A refused lane keeps its order entry until the next frame start with a
   known order, and is read at delay 2 meanwhile, so its logical lane of
   `fec_data` carries unaligned words (free by the specification) while
