@@ -35,9 +35,9 @@ For the chip the change is confined to the inside of ``fau_top``:
 * The partitions are unchanged: ``fau_lane``'s GDS, LEF, Liberty and netlist
   are release 1.0's.
 * The top's GDS, netlists, Liberty views and SPEF are new. The ECO removed
-  463 cells and added 2,766 beside the tracker, 108 of them flops on clock
+  464 cells and added 2,864 beside the tracker, 108 of them flops on clock
   leaves of their domains and in the top's scan chains (run record
-  eco_layout_1).
+  eco_signoff_1).
 * The port budgets and constraints are unchanged. The figures of the tables
   below are release 1.0's (run signoff_2) until the release runs of 1.1 are
   recorded.
