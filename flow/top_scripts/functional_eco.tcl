@@ -178,11 +178,10 @@ proc release_start_cells {} {
   }
 }
 
-# nets that the router takes again: those whose pins changed, and every net
-# of a cell that the ECO placed
-proc reroute {nets} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
+# every net of a cell that the ECO placed
+proc new_cell_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $::start_cells [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -191,6 +190,11 @@ proc reroute {nets} {
       }
     }
   }
+  return $nets
+}
+
+proc reroute {nets} {
+  set block [ord::get_db_block]
   set names {}
   foreach net $nets {
     if {[catch {$net getName} name] == 0 && [$net getSigType] eq "SIGNAL"} {
@@ -206,6 +210,46 @@ proc reroute {nets} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -verbose 1
+}
+
+# the pins of every signal net and the master and place of every new cell,
+# so that the second routing takes only what the repair changed
+proc routed_state {} {
+  set block [ord::get_db_block]
+  set state {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set state net [$net getName] [lsort $pins]
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} {
+      dict set state cell [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $state
+}
+
+proc changed_nets {before} {
+  set after [routed_state]
+  set nets {}
+  dict for {name pins} [dict get $after net] {
+    if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
+      lappend nets [[ord::get_db_block] findNet $name]
+    }
+  }
+  dict for {name cell} [dict get $after cell] {
+    if {![dict exists $before cell $name] || [dict get $before cell $name] ne $cell} {
+      foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 set ::rerouted {}
@@ -273,13 +317,16 @@ foreach {name pairs} $eco::siblings {
 # start cells locked as obstacles
 # Legalized straight from the first places, the new cells piled up in the
 # control band, and the incremental global route left 2,413 tracks over
-# capacity; spread first, it left 83.
+# capacity; spread first, it left 83. At a density of 0.6 the router moved
+# about 880 wires of release 1.0 beside the new ones to make way, at 0.45
+# about 700, and setup at SS gained 23 ps.
 hold_start_cells
-global_placement -incremental -density 0.6
+global_placement -incremental -density 0.45
 
 detailed_placement
 check_placement -verbose
-reroute $eco::touched
+reroute [concat $eco::touched [new_cell_nets]]
+set routed [routed_state]
 
 # timing on extracted wires, one scene for each mode and corner
 proc extract {name} {
@@ -355,7 +402,9 @@ start_cells_untouched 0
 hold_start_cells
 detailed_placement
 check_placement -verbose
-reroute {}
+set changed [changed_nets $routed]
+puts "functional eco: [llength [lsort -unique $changed]] nets changed by the repair"
+reroute $changed
 
 # fill given back where no new cell stands, the rest filled anew
 set rows {}
