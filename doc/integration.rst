@@ -9,11 +9,13 @@ are placed and routed inside it, so the chip sees only the pins of
 ``fau_top``. Functions, ports and registers are in the specification and the
 interface specification.
 
-Every table of figures names in its title the run record that the figures
-come from. They all come from run signoff_2, which built the layouts of
-both levels from a clean checkout, ran the project's own checks on them and
-then the whole sign-off of the partition and of the top. Timing at the ports
-comes from the hand-off's own timing reports on the same layout.
+This manual describes release 1.1. Every table of figures names in its title
+the run record that the figures come from. They all come from run signoff_3,
+which built the layouts of release 1.0 from a clean checkout, made the
+functional ECO of release 1.1 on the top, ran the project's own checks on
+them and then the whole sign-off of the partition, of the 1.0 top and of the
+ECO. Timing at the ports comes from the hand-off's own timing reports on the
+same layout. Release 1.0's figures are in run record signoff_2.
 
 Release 1.1
 ===========
@@ -35,12 +37,14 @@ For the chip the change is confined to the inside of ``fau_top``:
 * The partitions are unchanged: ``fau_lane``'s GDS, LEF, Liberty and netlist
   are release 1.0's.
 * The top's GDS, netlists, Liberty views and SPEF are new. The ECO removed
-  464 cells and added 2,864 beside the tracker, 108 of them flops on clock
-  leaves of their domains and in the top's scan chains (run record
-  eco_signoff_1).
-* The port budgets and constraints are unchanged. The figures of the tables
-  below are release 1.0's (run signoff_2) until the release runs of 1.1 are
-  recorded.
+  464 cells and added 2,865 beside the tracker, 108 of them flops on clock
+  leaves of their domains and in the top's scan chains (run signoff_3).
+* The top's four scan chains (bits 16 to 19) are longer, and two of them now
+  return the bits as shifted in (Scan). Test patterns of release 1.0 do not
+  apply.
+* The port budgets and constraints are unchanged. The slack left at the
+  interfaces moved by a few ps, and by about 19 ps for the outputs in shift
+  mode at FF (Port timing).
 
 Hand-off set
 ============
@@ -109,7 +113,7 @@ east of those the crossbar and the output registers. The AHB-Lite slave, the
 configuration and the scan pins are in the north band, and the clock root
 and the dividers in the south band.
 
-.. list-table:: Outline (signoff_2)
+.. list-table:: Outline (signoff_3)
    :header-rows: 1
    :widths: 40 60
 
@@ -132,7 +136,7 @@ Every signal pin is a shape at the die edge, 0.192 um deep and 0.024 um wide,
 on the layer of that edge. Pins of one group are 0.192 um apart, which is
 four routing tracks.
 
-.. list-table:: Pin edges (signoff_2)
+.. list-table:: Pin edges (signoff_3)
    :header-rows: 1
    :widths: 12 8 10 70
 
@@ -181,7 +185,7 @@ strip. ``fec_data[128k+b]`` leaves the east edge at the height of
 ``lane_data[128k+b]``, so logical lane k of the FEC output sits in row k
 whatever physical lane carries it.
 
-.. list-table:: Lane rows, pin centres in um (signoff_2)
+.. list-table:: Lane rows, pin centres in um (signoff_3)
    :header-rows: 1
    :widths: 10 18 18 54
 
@@ -272,7 +276,7 @@ The figures below are measured across the hierarchy with the partitions read
 as netlists, from the clock pin to each register's clock pin, midway between
 the early and the late arrival.
 
-.. list-table:: Insertion delay across the hierarchy, ps (signoff_2)
+.. list-table:: Insertion delay across the hierarchy, ps (signoff_3)
    :header-rows: 1
    :widths: 14 10 12 22 12 10 20
 
@@ -285,61 +289,62 @@ the early and the late arrival.
      - Limit (insertion, skew)
    * - clk_core
      - SS
-     - 26,089
-     - 427.4 to 475.2
-     - 455.7
+     - 26,097
+     - 430.1 to 477.9
+     - 458.8
      - 47.8
      - 600, 100
    * - clk_core
      - FF
-     - 26,089
-     - 242.6 to 276.5
-     - 262.2
-     - 33.9
+     - 26,097
+     - 244.8 to 280.0
+     - 264.6
+     - 35.2
      - 600, 100
    * - clk_half
      - SS
-     - 1,332
-     - 427.7 to 465.2
-     - 451.5
-     - 37.5
+     - 1,388
+     - 429.7 to 477.4
+     - 457.1
+     - 47.7
      - 700, 100
    * - clk_half
      - FF
-     - 1,332
-     - 246.1 to 272.3
-     - 262.0
-     - 26.2
+     - 1,388
+     - 247.7 to 279.1
+     - 265.7
+     - 31.4
      - 700, 100
    * - clk_qtr
      - SS
-     - 1,260
-     - 425.0 to 451.1
-     - 448.6
-     - 26.1
+     - 1,268
+     - 427.9 to 454.3
+     - 452.0
+     - 26.4
      - 700, 100
    * - clk_qtr
      - FF
-     - 1,260
-     - 235.6 to 253.2
-     - 250.4
-     - 17.6
+     - 1,268
+     - 237.5 to 255.3
+     - 252.6
+     - 17.8
      - 700, 100
 
 The largest gap between a divided clock's register and a clk_core register
-that it exchanges data with is 26.5 ps for clk_half and 13.3 ps for clk_qtr
-at SS, and 16.2 ps and 23.3 ps at FF, against a limit of 100 ps.
+that it exchanges data with is 27.2 ps for clk_half and 11.4 ps for clk_qtr
+at SS, and 16.6 ps and 25.1 ps at FF, against a limit of 100 ps.
 
 The sixteen memories take clk_core from a branch of their own off the trunk,
 which the tree builder builds with their 32 clock pins as its load. Their
 clock leads that of their read-data registers by about 90 ps at SS (79.8 to
-96.0 ps in signoff_2), and they are not among the registers counted above.
+96.0 ps in signoff_2; the ECO left their branch as it was), and they are not
+among the registers counted above.
 
 hclk clocks only the top's registers, and scan_clk every register in shift
 mode. The sign-off run measures their mean arrival at the top's registers,
 where clk_core arrives within 6 ps of its mean across the hierarchy.
 
-.. list-table:: Mean clock arrival at the top's registers, ps (signoff_2)
+.. list-table:: Mean clock arrival at the top's registers, ps (signoff_3)
    :header-rows: 1
    :widths: 20 16 16 16 16
 
@@ -350,19 +355,19 @@ where clk_core arrives within 6 ps of its mean across the hierarchy.
      - FF
    * - clk_core
      - func
-     - 450.5
-     - 332.4
-     - 266.1
+     - 455.3
+     - 336.5
+     - 269.8
    * - hclk
      - func
-     - 670.1
-     - 498.6
-     - 398.8
+     - 671.7
+     - 499.9
+     - 399.9
    * - scan_clk
      - shift
-     - 708.3
-     - 511.2
-     - 397.8
+     - 713.1
+     - 515.2
+     - 401.2
 
 The Liberty views give setup and hold at each input, and the delay of each
 output, against the clock pin, with the insertion delay included. The chip
@@ -469,7 +474,7 @@ timing with the partitions as their views. Setup is worst at SS and hold at
 FF. Where two ports are named, the first has the worst setup and the second
 the worst hold.
 
-.. list-table:: Slack left at the interfaces, ps (signoff_2)
+.. list-table:: Slack left at the interfaces, ps (signoff_3)
    :header-rows: 1
    :widths: 32 10 15 15 28
 
@@ -480,50 +485,60 @@ the worst hold.
      - Worst port
    * - lane inputs
      - func
-     - 130.9
-     - 43.4
+     - 128.2
+     - 44.7
      - lane_data
    * - fec outputs
      - func
-     - 194.9
-     - 32.0
+     - 199.9
+     - 31.6
      - fec_aligned, fec_data
    * - scan_out
      - func
-     - 107.8
-     - 29.1
+     - 110.1
+     - 27.1
      - scan_out
    * - AHB-Lite inputs
      - func
-     - 72.7
-     - 35.1
+     - 45.4
+     - 34.9
      - ahb_hwdata
    * - AHB-Lite outputs
      - func
-     - 927.6
-     - 56.7
+     - 910.5
+     - 54.2
      - ahb_hrdata
    * - rst_n, hresetn
      - func
-     - 979.5, 2,450.7
+     - 979.5, 2,450.6
      - none
      -
    * - inputs
      - shift
-     - 5,568.4
-     - 19.4
+     - 5,538.0
+     - 21.4
      - ahb_hwdata, scan_in
    * - outputs
      - shift
-     - 6,589.1
-     - 27.6
-     - ahb_hrdata
+     - 6,589.8
+     - 16.6
+     - ahb_hrdata, fec_data
+
+The written constraints count each budget from the clock pin of one
+register whose clock arrives near the mean. With the ECO's flops that
+register changed in shift mode, from ``u_crossbar.fec_data[111]`` to
+``u_crossbar.lead_pending``. The outputs in shift mode at FF then read about
+19 ps less slack in both setup and hold than in release 1.0 (16.6 ps hold at
+``fec_data``, 35.7 ps in signoff_2). A fall on both sides points to a smaller
+credit for the clock path that the new reference shares with the output
+registers; this was not traced further. The AHB-Lite inputs' setup at SS fell
+from 72.7 ps to 45.4 ps at ``ahb_hwdata``.
 
 Inside the block every mode and corner has positive slack. Across the
-hierarchy the worst setup slack is +44.5 ps (func, SS) and the worst hold
-slack +13.4 ps (FF, both modes) in signoff_2. The sign-off run gives
-+85.0 ps setup at SS (func) and +12.7 ps hold at FF (shift, +15.9 ps in func)
-for the top with the partitions as views.
+hierarchy the worst setup slack is +38.4 ps (func, SS) and the worst hold
+slack +13.4 ps (FF, both modes) in signoff_3. The sign-off run gives
++61.2 ps setup at SS (func) and +14.9 ps hold at FF (both modes) for the top
+with the partitions as views.
 
 Scan
 ====
@@ -534,7 +549,7 @@ bits 16 to 19 the top's four. The kit's scan flops have only an inverted
 output, so a chain with an odd number of flops returns the complement of the
 bits shifted in.
 
-.. list-table:: Scan chains (signoff_2)
+.. list-table:: Scan chains (signoff_3)
    :header-rows: 1
    :widths: 30 30 14 26
 
@@ -550,18 +565,28 @@ bits shifted in.
      - chain 1 of each partition
      - 1,406
      - as shifted in
-   * - 16, 17, 19
+   * - 16
+     - top
+     - 1,583
+     - complement
+   * - 17
+     - top
+     - 1,628
+     - as shifted in
+   * - 18
+     - top
+     - 1,582
+     - as shifted in
+   * - 19
      - top
      - 1,573
      - complement
-   * - 18
-     - top
-     - 1,575
-     - complement
 
-The chains hold 28,782 flops. The four flops of the two reset synchronizers
-have no scan twin and stay out of them. A full load takes 1,575 scan_clk
-cycles, 15.75 us at the 10 ns period.
+The chains hold 28,854 flops. The four flops of the two reset synchronizers
+have no scan twin and stay out of them. A full load takes 1,628 scan_clk
+cycles, 16.28 us at the 10 ns period. In release 1.0 the top's chains held
+1,573 flops each and 1,575 on bit 18, all returning the complement; the ECO
+removed 36 flops and added 108, each ahead of a flop of its own clock leaf.
 
 Shift mode is ``scan_mode`` at 1, which selects scan_clk in the test muxes of
 clk_core and hclk, and ``scan_en`` at 1, which opens every clock gate and
@@ -590,7 +615,7 @@ in each partition, because the drops add. Each sign-off run takes its level's
 supply pins as ideal, the top's at the M9 straps and the partition's at its
 M6 pins, at 0.70 V.
 
-.. list-table:: Static IR drop at the workload (signoff_2)
+.. list-table:: Static IR drop at the workload (signoff_3)
    :header-rows: 1
    :widths: 12 8 12 10 10 48
 
@@ -602,14 +627,14 @@ M6 pins, at 0.70 V.
      - Worst instance, place in um
    * - fau_top
      - VDD
-     - 1.06%
-     - 7.40
+     - 1.14%
+     - 7.98
      - 1.5%
      - ``clkbuf_leaf_30_clk_core_east`` (127.764, 148.23)
    * - fau_top
      - VSS
      - 1.10%
-     - 7.67
+     - 7.68
      - 1.5%
      - ``_27664_`` (230.877, 170.1)
    * - fau_lane
@@ -625,10 +650,10 @@ M6 pins, at 0.70 V.
      - 1.0%
      - ``clkbuf_0_clk_core`` (47.52, 14.58), in the partition
 
-The block therefore uses at most 1.34% of the 2.5% on VDD and 1.37% on VSS.
+The block therefore uses at most 1.43% of the 2.5% on VDD and 1.37% on VSS.
 The sum is an upper bound, because the top's worst points are a clock buffer
 beside the memory column and an inverter near the east edge, not partition
-pins. The chip has the remaining 1.16% on VDD and 1.13% on VSS for its grid
+pins. The chip has the remaining 1.07% on VDD and 1.13% on VSS for its grid
 down to the M9 straps.
 
 Each memory counts with 2 mW in power and IR drop beside what its Liberty
@@ -636,22 +661,22 @@ view gives (32 mW for the sixteen), as the specification budgets. At the
 workload the Liberty view gives 5.53 mW a memory, so each counts with about
 7.5 mW.
 
-.. list-table:: Power at the workload, TT, func mode (signoff_2)
+.. list-table:: Power at the workload, TT, func mode (signoff_3)
    :header-rows: 1
    :widths: 60 40
 
    * - Part
      - mW
    * - the top's own cells
-     - 19.29
+     - 19.46
    * - sixteen memories, from their Liberty view
-     - 88.54
+     - 88.56
    * - sixteen memories, 2 mW each beside it
      - 32.00
    * - eight partitions at 4.908 mW each
      - 39.27
    * - block
-     - 179.10
+     - 179.28
 
 The workload is the bench's ``+test=workload`` run of 7,083 ns at full
 throughput. Its activity comes from a simulation without cell delays, so
@@ -672,9 +697,9 @@ Estimates and what is not measured
   for it. No check measures crosstalk noise or its effect on delay, so
   glitches on those nets are not excluded.
 * The deck checks a fifth of the die's 10 um windows in each sign-off run
-  (144 of the top's 720 windows in signoff_2). A passing DRC covers that
+  (144 of the top's 720 windows in signoff_3). A passing DRC covers that
   sample. The ``gds/fau_top.gds`` of the hand-off set is the file that the
-  sign-off run of signoff_2 checked.
+  ECO's sign-off run of signoff_3 checked.
 * The kit's extraction rules have one corner. The three SPEF files of a
   level carry the same resistances and capacitances, in files of their own so
   that each corner reads one.
@@ -687,10 +712,12 @@ Estimates and what is not measured
 Rebuilding the views
 ====================
 
-``make signoff`` builds both levels from a clean checkout, runs the project's
-own checks and the whole sign-off of the partition and then of the top.
-``make handoff`` on the same commit then builds the top's views and assembles
-the set from that build. ``make handoff-views`` only assembles, so it also
+``make signoff`` builds both levels of release 1.0 from a clean checkout,
+runs the project's own checks and the whole sign-off of the partition and of
+the top, and then makes the ECO of release 1.1 with its own checks and
+sign-off. ``make handoff`` on the same commit then builds the views of the
+ECO's top and assembles the set of release 1.1 from that build, with the
+partition of release 1.0. ``make handoff-views`` only assembles, so it also
 runs on a finished build whose stage keys belong to another commit. It fails
 on any input that is missing and on any build file that differs from the one
 the sign-off runs read, and the manifest records which stage stamps belong to
@@ -705,10 +732,10 @@ inputs.
      - Made by
      - From
    * - GDS of the top and the partition
-     - make top-gds, make lane-gds
+     - make eco-gds, make lane-gds
      - the flow's GDS merge
    * - routed netlists
-     - make top-final, make lane-final
+     - make eco-layout, make lane-final
      - the final databases
    * - netlist for LVS
      - make handoff-views

@@ -48,3 +48,5 @@ eco_layout_1,fau_top_eco,ECO layout (method; five runs),26.1,0.0,7.7,0,0,-,38544
 eco_layout_2,fau_top_eco,ECO layout of the final patch,25.4,0.0,7.1,0,0,-,38641,eco_layout_2.rst
 eco_signoff_1,fau_top_eco,make eco-signoff (goals fail: nets_rerouted; mutants open),60.0,0.0,13.8,0,0,5300,38641,eco_signoff_1.rst
 eco_layout_3,fau_top_eco,ECO layout (second routing on changed nets; density 0.45),38.4,0.0,9.2,0,0,-,38642,eco_layout_3.rst
+signoff_3,both,make signoff (release 1.1; ECO),61.2,0.0,14.9,0,0,5306,38642,signoff_3.rst
+release_2,both,release runs (release 1.1),61.2,0.0,14.9,0,0,5306,38642,release_2.rst

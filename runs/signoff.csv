@@ -30,16 +30,16 @@ fau_top,timed_endpoints,32473
 fau_top,wire_length_um,621743
 fau_top_eco,bench_latency_cycles,11
 fau_top_eco,bench_symbols_per_cycle,64
-fau_top_eco,cell_area_um2,5306.9
+fau_top_eco,cell_area_um2,5306.48
 fau_top_eco,core_area_um2,69417.1
 fau_top_eco,die_area_um2,70567.2
 fau_top_eco,excepted_endpoints,160
 fau_top_eco,exceptions,17
-fau_top_eco,hold_slack_ns,0.013774
+fau_top_eco,hold_slack_ns,0.014926
 fau_top_eco,max_delays_ns,13.5
 fau_top_eco,period_ns,1
-fau_top_eco,power_mw,179.295
-fau_top_eco,setup_slack_ns,0.059962
+fau_top_eco,power_mw,179.284
+fau_top_eco,setup_slack_ns,0.061209
 fau_top_eco,synth_cells,27122
 fau_top_eco,timed_endpoints,32764
-fau_top_eco,wire_length_um,687723
+fau_top_eco,wire_length_um,683911
