@@ -43,8 +43,9 @@ For the chip the change is confined to the inside of ``fau_top``:
   return the bits as shifted in (Scan). Test patterns of release 1.0 do not
   apply.
 * The port budgets and constraints are unchanged. The slack left at the
-  interfaces moved by a few ps, and by about 19 ps for the outputs in shift
-  mode at FF (Port timing).
+  interfaces moved by a few ps, except the AHB-Lite inputs' setup at SS
+  (27 ps less) and the outputs in shift mode at FF (about 19 ps less in
+  setup and hold), as Port timing gives.
 
 Hand-off set
 ============

@@ -161,7 +161,8 @@ which carries a 10% derate, so they are estimates there.
   repair changed and spreading the new cells further brought it to 5,131
   (run record eco_layout_3).
 - The ECO's new flops hang on existing clock leaves, three at most to a
-  leaf, up to about 85 um from the leaf's buffer. The clock pin slew at TT
+  leaf, up to about 85 um from the leaf's buffer (layout of run record
+  eco_layout_3). The clock pin slew at TT
   rose from 35.0 ps to 49.4 ps (limit 60) and the clk_half skew at SS from
   37.5 ps to 47.7 ps (limit 100) against release 1.0 (run signoff_3).
 - A refused lane keeps its order entry until the next frame start with a
