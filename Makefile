@@ -13,7 +13,7 @@ include tools/tools.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS := L R SL
-corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(kind)))
+corner_libs = $(foreach vt,$(or $(2),LVT RVT SLVT),$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(kind)))
 SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
@@ -45,7 +45,10 @@ LANE_EARLY ?= $(LANE)/early
 LANE_IMAGE := doc/images/fau_lane_placed.png
 LANE_ROUTED_IMAGE := doc/images/fau_lane_routed.png
 
-LANE_SYNTH_KEY := $(call key,$(LANE_RTL) tools/synth.tcl tools/tools.mk $(LANE_FUNC_SDC),$(LANE_PARAMS))
+# flavours that the partition's synthesis maps to, all three if empty
+LANE_SYNTH_VTS ?=
+
+LANE_SYNTH_KEY := $(call key,$(LANE_RTL) tools/synth.tcl tools/tools.mk $(LANE_FUNC_SDC),$(LANE_PARAMS)$(LANE_SYNTH_VTS))
 LANE_FLOORPLAN_KEY := $(call key,$(LANE_CONFIG) flow/scripts/outline.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(LANE_SYNTH_KEY))
 LANE_PLACE_KEY := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/export.tcl,$(LANE_FLOORPLAN_KEY))
 LANE_EQUIVALENCE_KEY := $(call key,tools/equivalence_lane.yaml,$(LANE_PLACE_KEY))
@@ -69,6 +72,7 @@ lane-route: $(LANE)/route.$(LANE_ROUTE_KEY)
 lane-final: $(LANE)/final.$(LANE_FINAL_KEY)
 lane-gds: $(LANE)/gds.$(LANE_GDS_KEY)
 
+$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY): private SLOW_LIBS = $(call corner_libs,SS,$(LANE_SYNTH_VTS))
 $(LANE_SYNTH)/done.$(LANE_SYNTH_KEY):
 	rm -rf $(LANE_SYNTH)
 	mkdir -p $(LANE_SYNTH)
@@ -172,7 +176,7 @@ $(LANE)/equivalence/done.$(LANE_EQUIVALENCE_KEY): $(LANE)/place.$(LANE_PLACE_KEY
 
 # constraints and taps of the placed partition
 lane-early: lane-place
-	signoff run signoff/fau_lane.toml --early $(LANE_PLACED_DEF) --out $(LANE_EARLY)
+	signoff run $(LANE_SIGNOFF_CONFIG) --early $(LANE_PLACED_DEF) --out $(LANE_EARLY)
 
 # a small picture: sixteen colours keep it well under 300 KB
 lane-image: lane-place
@@ -271,14 +275,19 @@ check-scan-fails: lane-final
 # the run takes many minutes and much memory, so only one goes at a time;
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv
 LANE_SIGNOFF ?= $(BUILD)/signoff/fau_lane
+LANE_SIGNOFF_CONFIG ?= signoff/fau_lane.toml
 SIGNOFF_ARGS ?=
 
 lane-signoff: lane-gds check-clocks check-cells check-scan
-	signoff run signoff/fau_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(LANE_SIGNOFF) > $(LANE)/signoff.log 2>&1; \
+	signoff run $(LANE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(LANE_SIGNOFF) > $(LANE)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(LANE)/signoff.log; exit $$status
 
 # top level
 -include tools/top.mk
+
+TOP_SDC_func = $(TOP_FUNC_SDC)
+TOP_SDC_shift = $(TOP_SHIFT_SDC)
+TOP_SIGNOFF_CONFIG ?= signoff/fau_top.toml
 
 # top level, clock tree to GDS
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-timing top-routed-image
@@ -299,11 +308,16 @@ TOP_ECO_HOLD_MARGIN := 20
 TOP_ECO_SETUP_MARGIN := 10
 TOP_FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 
-TOP_CTS_KEY := $(call key,flow/fau_top/clock.mk $(addprefix $(TOP_FLOW_SCRIPTS)/,clock_trunk.tcl clock_match.tcl \
+TOP_CLOCK_SETTINGS ?= flow/fau_top/clock.mk
+TOP_ROUTE_SETTINGS ?= flow/fau_top/route.mk
+TOP_CTS_KEY := $(call key,$(TOP_CLOCK_SETTINGS) $(addprefix $(TOP_FLOW_SCRIPTS)/,clock_trunk.tcl clock_match.tcl \
   clock_groups.tcl),$(TOP_PLACE_KEY))
-TOP_GRT_KEY := $(call key,flow/fau_top/route.mk $(TOP_FLOW_SCRIPTS)/clock_retune.tcl flow/scripts/report_timing.tcl,$(TOP_CTS_KEY))
-TOP_ROUTE_KEY := $(call key,flow/fau_top/route.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
+TOP_GRT_KEY := $(call key,$(TOP_ROUTE_SETTINGS) $(TOP_FLOW_SCRIPTS)/clock_retune.tcl flow/scripts/report_timing.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call key,$(TOP_ROUTE_SETTINGS),$(TOP_GRT_KEY))
+# rounds of the script, 1 or 2: the second reads the first's database and
+# repairs what the cell moves of the first left (RSZ-0064)
+TOP_ECO_ROUNDS ?= 1
+TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN)$(filter-out 1,$(TOP_ECO_ROUNDS)))
 TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ECO_KEY))
 # the partition's GDS enters the key by its stage key, as its views enter the
 # synthesis key
@@ -322,7 +336,7 @@ top-gds: $(TOP)/gds.$(TOP_GDS_KEY)
 # (the top's build folder if empty); the clock gates
 # are opened for the timer as in the flow
 top_report = mkdir -p $(or $(6),$(TOP))/timing; \
-  printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(3).sdc) $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) \
+  printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(3))) $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) \
     > $(or $(6),$(TOP))/timing/$(5).sdc; \
   PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$(1) REPORT_DB=$(2) REPORT_SDC=$(or $(6),$(TOP))/timing/$(5).sdc REPORT_LIBS="$(4)" \
   REPORT_OUT=$(or $(6),$(TOP))/timing/$(5) $(call route_script,flow/scripts/report_timing.tcl,$(or $(6),$(TOP))/timing/$(5).log)
@@ -371,20 +385,27 @@ TOP_ECO := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fau_top/eco
 TOP_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
+# one round of the script: $(1) database, $(2) folder
+define top_eco_round
+	ECO_DB=$(1) ECO_OUT=$(abspath $(2)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" LANE_VIEWS=$(LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(2)/eco.log)
+	grep '^eco:\|^clock match:' $(2)/eco.log
+	$(call route_violations,$(2)/eco.log)
+endef
+
 $(TOP)/eco.$(TOP_ECO_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
 	rm -f $(TOP)/eco.* $(TOP)/final.* $(TOP)/gds.*
 	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
-	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(mode))) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_ECO)/$(mode).sdc;)
-	ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
-	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" LANE_VIEWS=$(LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO)/eco.log)
-	grep '^eco:\|^clock match:' $(TOP_ECO)/eco.log
-	$(call route_violations,$(TOP_ECO)/eco.log)
-	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,$(TOP_ECO))
+	$(if $(filter 2,$(TOP_ECO_ROUNDS)),mkdir -p $(TOP_ECO)/round2)
+	$(if $(filter 2,$(TOP_ECO_ROUNDS)),$(call top_eco_round,$(TOP_ECO)/6_1_fill.odb,$(TOP_ECO)/round2))
+	cp $(TOP_ECO)/$(if $(filter 2,$(TOP_ECO_ROUNDS)),round2/)6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	touch $@
@@ -491,7 +512,7 @@ TOP_HOLD_CLASSES := $(ROUTED_DIR)/hold_classes
 
 top-hold-classes: $(ROUTED_STAGE)
 	mkdir -p $(TOP_HOLD_CLASSES)
-	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(mode))) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_HOLD_CLASSES)/$(mode).sdc;)
 	HOLD_DB=$(ROUTED_DB) HOLD_OUT=$(abspath $(TOP_HOLD_CLASSES)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  HOLD_FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
@@ -542,15 +563,22 @@ top-signoff: top-gds
 	status=0; \
 	for check in $(TOP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	echo $$status > $(TOP)/own_checks.status
-	signoff run signoff/fau_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(TOP)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(TOP)/own_checks.status)" = 0 ]
+
+# make signoff builds and signs off RELEASE: 2.0, the 1.2 GHz grade, by
+# default, or 1.1, release 1.0's levels and the ECO of release 1.1
+RELEASE ?= 2.0
+
+.PHONY: signoff-1.1 signoff-2.0
+signoff: signoff-$(RELEASE)
 
 # both levels of release 1.0 from a clean checkout to GDS, then the
 # functional ECO of release 1.1 on the routed top, with the sign-off command
 # and the project's own checks on each; every run goes ahead when an earlier
 # one fails, and the target fails when any does
 .PHONY: signoff
-signoff:
+signoff-1.1:
 	status=0; \
 	$(MAKE) --no-print-directory lane-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff check-reset || status=1; \
@@ -611,7 +639,7 @@ $(ECO)/layout.$(ECO_LAYOUT_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
 	rm -rf $(ECO)/layout.* $(ECO)/gds.* $(ECO_LAYOUT) $(ECO_WORK)
 	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS)
 	$(ECO_CONES) --report $(ECO_LAYOUT)/cones.rpt --tcl $(ECO_LAYOUT)/edits.tcl
-	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(mode))) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(ECO_LAYOUT)/$(mode).sdc;)
 	ECO_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_EDITS=$(abspath $(ECO_LAYOUT))/edits.tcl ECO_OUT=$(abspath $(ECO_LAYOUT)) \
 	  ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
@@ -696,6 +724,7 @@ $(ROUTED_DIR)/views.$(TOP_VIEWS_KEY): $(ROUTED_STAGE)
 # handoff-views only assembles, so it runs on any finished build, whatever
 # commit its stage keys belong to, and fails on any input that is missing.
 HANDOFF := $(BUILD)/handoff
+TOP_LIMITS ?= signoff/fau_top.limits.toml
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SCRIPT = $(PYTHON) scripts/handoff.py
 HANDOFF_RUNS = --run fau_lane=$(LANE_SIGNOFF) --run fau_top=$(ROUTED_SIGNOFF)
@@ -745,9 +774,11 @@ HANDOFF_STAMPS = lane-synth=$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY) lane-floorplan=
   top-final=$(TOP)/final.$(TOP_FINAL_KEY) top-gds=$(TOP)/gds.$(TOP_GDS_KEY) top-views=$(ROUTED_DIR)/views.$(TOP_VIEWS_KEY) \
   $(ROUTED_STAMPS)
 
-.PHONY: handoff-views check-handoff-fails
+.PHONY: handoff-views check-handoff-fails handoff-1.1 handoff-2.0
 
-handoff: eco-gds lane-gds lane-views
+handoff: handoff-$(RELEASE)
+
+handoff-1.1: eco-gds lane-gds lane-views
 	$(MAKE) --no-print-directory top-views $(ECO_ROUTED)
 	$(MAKE) --no-print-directory handoff-views $(ECO_ROUTED)
 
@@ -783,7 +814,7 @@ handoff-views:
 	$(HANDOFF_SCRIPT) flat --flat $(TOP_FLAT) --out $(HANDOFF)/reports/flat
 	$(HANDOFF_SCRIPT) clocks --flat $(TOP_FLAT) $(HANDOFF_RUNS) --out $(HANDOFF)/reports/clocks
 	$(HANDOFF_SCRIPT) ir $(HANDOFF_RUNS) --out $(HANDOFF)/reports/ir.rpt
-	$(HANDOFF_SCRIPT) power $(HANDOFF_RUNS) --limits signoff/fau_top.limits.toml --out $(HANDOFF)/reports/power.rpt
+	$(HANDOFF_SCRIPT) power $(HANDOFF_RUNS) --limits $(TOP_LIMITS) --out $(HANDOFF)/reports/power.rpt
 	$(HANDOFF_SCRIPT) manifest --root $(HANDOFF) $(HANDOFF_RUNS) --provenance $(HANDOFF_WORK)/provenance.txt \
 	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) --out $(HANDOFF)/manifest.txt
 
@@ -841,14 +872,17 @@ $(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY): $(LANE)/place.$(LANE_PLACE_K
 # four-state simulation of the RTL: no control output, partition output or
 # register read is unknown once both resets end
 RESET_CHECK := $(BUILD)/reset_check
-RESET_CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_CHECK_DESIGN ?= design.json
+RESET_CHECK_BENCH ?= tb/fau_reset_check_tb.sv
+RESET_CHECK_REGISTERS ?= rtl/fau_ahb_regs.sv
+RESET_CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RESET_CHECK_DESIGN)"))["files"]))')
 RESET_CHECK_MODELS := macros/fakeregfile_128x64.sv macros/ICGx2_ASAP7_75t_R.sv macros/AO22x2_ASAP7_75t_R.sv
 
 .PHONY: check-reset check-reset-fails
 
 check-reset:
 	mkdir -p $(RESET_CHECK)
-	printf '%s\n' $(abspath $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) tb/fau_reset_check_tb.sv) > $(RESET_CHECK)/files.f
+	printf '%s\n' $(abspath $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) $(RESET_CHECK_BENCH)) > $(RESET_CHECK)/files.f
 	$(call simulate_rtl,$(RESET_CHECK)/files.f,fau_reset_check_tb,$(RESET_CHECK)/reset.log)
 	grep '^reset check:' $(RESET_CHECK)/reset.log
 	grep -q '^reset check: PASS' $(RESET_CHECK)/reset.log
@@ -856,27 +890,87 @@ check-reset:
 # the same with LANE_ENABLE left without its reset value
 check-reset-fails:
 	mkdir -p $(RESET_CHECK)/cut
-	sed '/lane_enable <= 8.hFF;/d' rtl/fau_ahb_regs.sv > $(RESET_CHECK)/cut/fau_ahb_regs.sv
-	! cmp -s rtl/fau_ahb_regs.sv $(RESET_CHECK)/cut/fau_ahb_regs.sv
-	printf '%s\n' $(abspath $(filter-out rtl/fau_ahb_regs.sv,$(RESET_CHECK_RTL)) $(RESET_CHECK)/cut/fau_ahb_regs.sv \
-	  $(RESET_CHECK_MODELS) tb/fau_reset_check_tb.sv) > $(RESET_CHECK)/cut/files.f
+	sed '/lane_enable <= 8.hFF;/d' $(RESET_CHECK_REGISTERS) > $(RESET_CHECK)/cut/fau_ahb_regs.sv
+	! cmp -s $(RESET_CHECK_REGISTERS) $(RESET_CHECK)/cut/fau_ahb_regs.sv
+	printf '%s\n' $(abspath $(filter-out $(RESET_CHECK_REGISTERS),$(RESET_CHECK_RTL)) $(RESET_CHECK)/cut/fau_ahb_regs.sv \
+	  $(RESET_CHECK_MODELS) $(RESET_CHECK_BENCH)) > $(RESET_CHECK)/cut/files.f
 	! $(call simulate_rtl,$(RESET_CHECK)/cut/files.f,fau_reset_check_tb,$(RESET_CHECK)/cut/reset.log)
 	grep -q '^reset check: FAIL' $(RESET_CHECK)/cut/reset.log
 
-ci: check-tools ci-function ci-lane ci-top
+# release 2.0, the 1.2 GHz grade of release 1.1: the ECO's sources with the
+# patches in grade/, both levels laid out again by the same rules in a build
+# folder of their own with the grade's constraints and flow settings;
+# grade-TARGET runs TARGET there
+GRADE := $(BUILD)/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_SOURCES_KEY := $(call key,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_RELEASED) designs/fau_lane.json scripts/eco_design.py,)
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SRC)/done.$(GRADE_SOURCES_KEY)
+
+$(GRADE_SRC)/done.$(GRADE_SOURCES_KEY): $(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_RELEASED) designs/fau_lane.json scripts/eco_design.py
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl model tb macros design.json designs $(GRADE_SRC)
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(GRADE_SRC)/design.json --root $(GRADE_SRC) --out $(GRADE_SRC)/design_1200.json
+	$(PYTHON) scripts/eco_design.py $(GRADE_SRC)/designs/fau_lane.json --root $(GRADE_SRC) --out $(GRADE_SRC)/fau_lane_1200.json
+	touch $@
+
+# the partition is synthesized to LVT and SLVT, and the layout's repair
+# returns cells that have slack to RVT; the top's RTL instantiates RVT cells
+# in its clock gates and muxes, so its synthesis reads all three flavours
+GRADE_ARGS = BUILD=$(GRADE) LANE_SYNTH_VTS="LVT SLVT" \
+  LANE_RTL="$(addprefix $(GRADE_SRC)/,$(LANE_RTL))" TOP_RTL="$(addprefix $(GRADE_SRC)/,$(TOP_RTL))" \
+  LANE_FUNC_SDC=constraints/fau_lane_1200/func.sdc LANE_CONFIG=flow/fau_lane_1200/config.mk \
+  LANE_SIGNOFF_CONFIG=signoff/fau_lane_1200.toml LANE_IMAGE=doc/images/fau_lane_1200_placed.png \
+  LANE_ROUTED_IMAGE=doc/images/fau_lane_1200_routed.png \
+  TOP_FUNC_SDC=constraints/fau_top_1200/func.sdc TOP_CONFIG=flow/fau_top_1200/config.mk \
+  TOP_CLOCK_SETTINGS=flow/fau_top_1200/clock.mk TOP_ROUTE_SETTINGS=flow/fau_top_1200/route.mk \
+  TOP_SIGNOFF_CONFIG=signoff/fau_top_1200.toml TOP_IMAGE=doc/images/fau_top_1200_placed.png \
+  TOP_ROUTED_IMAGE=doc/images/fau_top_1200_routed.png \
+  RESET_CHECK_DESIGN=$(GRADE_SRC)/design_1200.json RESET_CHECK_BENCH=$(GRADE_SRC)/tb/fau_reset_check_tb.sv \
+  RESET_CHECK_REGISTERS=$(GRADE_SRC)/rtl/fau_ahb_regs.sv TOP_LIMITS=signoff/fau_top_1200.limits.toml TOP_ECO_ROUNDS=2
+
+grade-%: grade-sources
+	$(MAKE) --no-print-directory $* $(GRADE_ARGS)
+
+# both levels of the grade from a clean checkout to GDS, each signed off with
+# its own checks; the top's frozen check reads release 1.0's floorplan, whose
+# pins and outline releases 1.0 and 1.1 share
+signoff-2.0: grade-sources
+	$(MAKE) --no-print-directory top-floorplan
+	status=0; \
+	$(MAKE) --no-print-directory lane-signoff $(GRADE_ARGS) || status=1; \
+	$(MAKE) --no-print-directory top-signoff check-reset $(GRADE_ARGS) || status=1; \
+	exit $$status
+
+# the hand-off set of the grade, in its own build folder
+handoff-2.0: grade-sources
+	$(MAKE) --no-print-directory lane-gds lane-views top-gds $(GRADE_ARGS)
+	$(MAKE) --no-print-directory top-views $(GRADE_ARGS)
+	$(MAKE) --no-print-directory handoff-views $(GRADE_ARGS)
+
+ci: check-tools ci-function ci-lane ci-top ci-grade
 
 # the synthesis, layout, simulation and equivalence tools are present
 .PHONY: check-tools
 check-tools:
 	@$(check_tools)
 
-# the bench, coverage and mutants of each level; CI_JOBS cores for each run
+# the bench, coverage and mutants of each level of the grade, CI_JOBS cores for
+# each run; the RTL, benches and patches of releases 1.0 and 1.1 are locked
+# and were judged by their release runs, so for them only the lock is checked
 CI_JOBS ?= 12
 ci-function: check-reset check-reset-fails
-	signoff run signoff/fau_lane.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/lane_function
-	signoff run signoff/fau_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top_function
+	signoff run signoff/fau_lane.toml --only lock --out $(CI)/lane_lock
+	signoff run signoff/fau_top.toml --only lock --out $(CI)/top_lock
 	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/fau_top_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/eco_function
+	signoff run signoff/fau_top_eco.toml --only lock --out $(CI)/eco_lock
+	$(MAKE) --no-print-directory grade-sources grade-check-reset
+	signoff run signoff/fau_lane_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/grade_lane_function
+	signoff run signoff/fau_top_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/grade_top_function
 
 ci-lane: lane-place check-connect check-connect-fails lane-equivalence lane-early check-floorplan check-floorplan-fails
 
@@ -889,3 +983,16 @@ ci-top: lane-placed-views
 	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
 	signoff run signoff/fau_top_eco.toml -D lane=$(LANE_PLACED_VIEWS) -D synth=$(CI)/eco/fau_top/synth/fau_top.v \
 	  --early $(CI)/eco/fau_top/synth/fau_top.v --out $(CI)/eco_early
+
+# the grade's partition through global placement with its equivalence proof
+# and its floorplan, scan and supply checks, and the early sign-off of both
+# levels, the top's on its synthesized netlist with the partition's placed views
+.PHONY: ci-grade ci-top-early
+
+ci-grade: grade-sources
+	$(MAKE) --no-print-directory lane-place check-connect lane-equivalence lane-early check-floorplan ci-top-early $(GRADE_ARGS)
+
+ci-top-early: lane-placed-views
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI) LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
+	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
+	signoff run $(TOP_SIGNOFF_CONFIG) -D lane=$(LANE_PLACED_VIEWS) --early $(CI)/fau_top/synth/fau_top.v --out $(CI)/top_early

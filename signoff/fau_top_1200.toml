@@ -1,0 +1,87 @@
+include = "signoff/fau_top_1200.limits.toml"
+design = "$grade/src/design_1200.json"
+
+[vars]
+grade = "build/grade"
+lane = "build/grade/fau_lane"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fau_top_1200/func.sdc"]
+
+[[mode]]
+name = "shift"
+# scan_clk keeps its 10 ns, so shift mode keeps release 1.1's constraints
+sdc = ["constraints/fau_top/shift.sdc"]
+
+[files]
+synth = "$grade/fau_top/synth/fau_top.v"
+def = "$grade/fau_top/final.def"
+gds = "$grade/fau_top/final.gds"
+
+# a drop-in for release 1.1, whose top has the pins and outline of release
+# 1.0's floorplan
+[frozen]
+start = "build/fau_top/fau_top_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "The grade replaces release 1.1 in the chip without a change to the chip's floorplan or wiring, so the top keeps every port, pin shape, pin order and its outline. The cells, clock tree and wires are laid out again at the grade's clock."
+
+# window memory, with one typical view at every role, so its figures are estimates under the 10% derate
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+# hardened lane partition
+[[macro]]
+name = "fau_lane"
+lef = "$lane/fau_lane.lef"
+gds = "$lane/fau_lane.gds"
+lib = { slow = "$lane/fau_lane_slow.lib", typical = "$lane/fau_lane_typical.lib", fast = "$lane/fau_lane_fast.lib" }
+
+# In functional mode the chains' last flops still drive the scan outputs, which
+# are held to the budget of the fec outputs.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the top's chains pass from one clock tree to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hmastlock", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes bursts as single transfers and SEQ as NONSEQ, uses no protection or lock, and no writable register field lies above bit 23"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# bus to shadow handshakes: requests into clk_qtr, acknowledges and the core
+# reset status back to hclk, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_transfer_handshake.request", "u_control.u_snapshot_handshake.request", "u_control.u_transfer_handshake.acknowledge", "u_control.u_snapshot_handshake.acknowledge", "u_control.u_stats.core_in_reset"]
+reason = "four-phase transfer and snapshot handshakes between hclk and clk_qtr, and the core reset level seen from hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_regs.lock_count", "u_control.u_ahb_regs.unlock_misses", "u_control.u_ahb_regs.pilot_symbol", "u_control.u_ahb_regs.pilot_threshold", "u_control.u_ahb_regs.lane_enable"]
+reason = "configuration words stay still while a transfer request crosses, and the clk_qtr shadows load on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_stats.count_snapshot", "u_control.u_stats.snapshot_*"]
+reason = "snapshot words stay still from the snapshot strobe until the next request, and the bus reads them only while the snapshot handshake is idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through the reset synchronizer of their domain"
