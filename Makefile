@@ -749,10 +749,15 @@ top_mode_sdc = $(call mode_sdc,$(TOP_SLOW_LIBS),$(ROUTED_DB),$(TOP_VIEWS)/fau_to
 
 # timing of one level in one mode at one corner: $(1) level, $(2) database,
 # $(3) libraries, $(4) extracted wires, $(5) constraints, $(6) mode, $(7) corner
+# The reports read the hand-off's own constraints, whose budgets count from
+# registers resolved once at SS. The build's constraints resolve them again
+# in each corner's session, and at FF the shift outputs' reference moved to
+# another clock tree in release 1.1 and lost 20 ps of shared clock-path
+# credit in the reports alone (run record interface_trace_1).
 handoff_timing = TIMING_LIBS="$(3)" TIMING_DB=$(2) TIMING_SPEF=$(4) TIMING_SDC=$(5) TIMING_NAME="$(1) $(6) $(call corner_tag,$(7))" \
   TIMING_OUT=$(HANDOFF)/reports/timing/$(1)_$(6)_$(call corner_tag,$(7)).rpt \
   $(call route_script,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(6)_$(7).log)
-lane_timing = $(call handoff_timing,fau_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_$(2)_LIBS),$(LANE)/fau_lane_$(2).spef,$(LANE_$(1)_SDC),$(1),$(2))
+lane_timing = $(call handoff_timing,fau_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_$(2)_LIBS),$(LANE)/fau_lane_$(2).spef,$(HANDOFF)/sdc/fau_lane_$(1).sdc,$(1),$(2))
 top_timing = $(call handoff_timing,fau_top,$(ROUTED_DB),$(TOP_$(2)_LIBS),$(TOP_VIEWS)/fau_top_$(2).spef,$(HANDOFF_WORK)/fau_top_$(1).sdc,$(1),$(2))
 
 # the routed partition and top with their views, the flat checks of the top
@@ -805,7 +810,7 @@ handoff-views:
 	cp $(LANE)/fau_lane.lef $(TOP_VIEWS)/fau_top.lef $(HANDOFF)/lef
 	cp $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).lib $(TOP_VIEWS)/fau_top_$(corner).lib) $(HANDOFF)/lib
 	cp $(foreach corner,$(CORNERS),$(LANE)/fau_lane_$(corner).spef $(TOP_VIEWS)/fau_top_$(corner).spef) $(HANDOFF)/spef
-	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_$(mode)_SDC)) \
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(HANDOFF)/sdc/fau_top_$(mode).sdc) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(HANDOFF_WORK)/fau_top_$(mode).sdc;)
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(call lane_timing,$(mode),$(corner)) || exit 1;))
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(call top_timing,$(mode),$(corner)) || exit 1;))
@@ -844,11 +849,11 @@ top-routed-image: $(ROUTED_STAGE)
 	convert $(ROUTED_DIR)/routed.png -colors 16 PNG8:$(ROUTED_IMAGE)
 
 
-# continuous integration: the functional checks on the sources of both
-# releases, the partition through global placement with its equivalence,
-# early sign-off and floorplan checks, and the early sign-off of the top and
-# of the ECO on their synthesized netlists, which use views of the placed
-# partition
+# continuous integration: the functional checks of the grade and the lock of
+# releases 1.0 and 1.1, each release's partition through global placement
+# with its equivalence, early sign-off and floorplan checks, and the early
+# sign-off of each top on its synthesized netlist, which uses views of the
+# placed partition
 CI := $(BUILD)/ci
 LANE_PLACED_VIEWS := $(LANE)/placed_views
 LANE_PLACED_VIEWS_KEY := $(call key,flow/scripts/views.tcl $(LANE_FUNC_SDC),$(LANE_PLACE_KEY))

@@ -969,3 +969,502 @@ with the top's testbench at ``dut.u_lane0``.
        corners
    * - threshold voltage
      - LVT first, SLVT at most 35% of each level's cells
+
+1.2 GHz grade
+=============
+
+Release 2.0 is a faster grade of the block for the same chip. It has the
+function of release 1.1 at both levels and runs clk_core at 1.2 GHz. It is a
+drop-in for release 1.1: the top's ports, pin shapes, pin order and outline
+and the partition's outline are unchanged. Every target of Levels and targets
+holds as it stands, and so do the chip's port budgets (450 ps at the lane
+inputs, 500 ps at the FEC outputs, 1.0 ns and 1.25 ns at the AHB-Lite ports),
+because the neighbours' delays do not shrink with this block's clock. The
+latency limit stays at 11 core cycles in every lock state, so no stage may be
+added to the data path.
+
+The budgets below are derived from the layouts of release 1.1 (run
+signoff_3). Run grade_paths_1 timed each path class of them with clk_core at
+0.833 ns, as built and with the data cells replaced in the timer by their
+LVT or SLVT twins of the same size, on the same placement and wires. The
+budgets bind the grade's first synthesis and layout.
+
+Clocks
+------
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Period
+     - Setup lost against 1.0 GHz
+     - Paths
+   * - clk_core
+     - 0.833 ns
+     - 167 ps
+     - clk_core paths, and crossings between clk_core and clk_half or
+       clk_qtr
+   * - clk_half
+     - 1.666 ns
+     - 334 ps
+     - clk_half paths, and crossings between clk_half and clk_qtr
+   * - clk_qtr
+     - 3.332 ns
+     - 668 ps
+     - statistics, shadows, snapshot
+   * - hclk
+     - 2.5 ns
+     - none
+     - AHB-Lite slave, configuration registers
+   * - scan_clk
+     - 10 ns
+     - none
+     - every register in shift mode
+
+The divided clocks keep their edges (``-edges {1 2 5}`` and ``{1 2 9}`` of
+clk_core), and every crossing among clk_core, clk_half and clk_qtr is still
+timed as a single cycle of the faster clock. A crossing between clk_half and
+clk_qtr therefore has one clk_half cycle and loses 334 ps. The partition's
+constraints create clk_half with ``-period 1666 -waveform {0 416.5}``.
+
+Resets
+------
+
+The minimum rst_n length is derived as for release 1.0 (Clocks, resets and
+modes), with the
+core steps at 0.833 ns. Eighteen core cycles give 14.994 ns, just short of
+the sum, so the grade needs 19 clk_core cycles (15.83 ns).
+
+.. list-table:: Minimum rst_n length at 0.833 ns
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, from ``rst_n`` falling
+     - Time
+   * - first core edge (rst_core_n is asserted at once): divider, divided
+       gates, shift register and partition reset registers
+     - 0.833 ns
+   * - second core edge: divided reset registers and partition registers
+     - 0.833 ns
+   * - third core edge: divided-domain registers and the core-in-reset level
+     - 0.833 ns
+   * - level passes ``fau_sync`` into hclk (3 hclk cycles)
+     - 7.5 ns
+   * - hclk side drops any open request and clears its busy flags
+     - 2.5 ns
+   * - clk_qtr side's request synchronizer sees the drop (3 core cycles)
+     - 2.499 ns
+   * - total
+     - 14.998 ns, 19 clk_core cycles
+
+The hresetn minimum of 8 hclk cycles still covers the handshake with
+clk_qtr at 3.332 ns.
+
+.. list-table:: Minimum hresetn length at 3.332 ns clk_qtr
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, from ``hresetn`` falling
+     - Time
+   * - first hclk edge drops the requests
+     - 2.5 ns
+   * - clk_qtr side's request synchronizers see the drop (3 clk_qtr cycles)
+     - 9.996 ns
+   * - clk_qtr side drops its acknowledge at its next edge
+     - 3.332 ns
+   * - total, against 8 hclk cycles (20 ns)
+     - 15.828 ns
+
+Path budgets
+------------
+
+Each class is listed with the slack of its worst path in release 1.1 and that
+path's data delay, from the launching clock pin (or from the port after its
+external delay) to the endpoint, in ps at SS. The limit is the longest data
+path that meets the grade with the clock tree of release 1.1, that is the 1.1
+path plus its slack less the setup lost. The last column is the slack at 0.833
+ns with the data cells in LVT, measured on the 1.1 layout, and in parentheses
+where the class also needs SLVT on its worst paths. Rows marked partition are
+timed against the partition's own constraints, the others across the hierarchy
+with the partitions read as netlists.
+
+.. list-table:: Path budgets at 0.833 ns (grade_paths_1)
+   :header-rows: 1
+   :widths: 34 15 14 13 24
+
+   * - Class
+     - 1.1 slack, path
+     - At 0.833 ns as built
+     - Path limit
+     - With LVT base (and SLVT)
+   * - partition, clk_core internal
+     - +44.5, 845
+     - -122.5
+     - 722
+     - +52.3
+   * - partition, clk_half internal
+     - +1,722.1, 208
+     - +1,388.1
+     - 1,596
+     - +1,454.8
+   * - partition, clk_core to clk_half
+     - +174.6, 737
+     - +7.6
+     - 745
+     - +201.9
+   * - partition, lane inputs to the first register
+     - +240.7, 142
+     - +73.7
+     - 215
+     - +120.9
+   * - lane pins to the partition's input registers
+     - +121.8, 302
+     - -45.2
+     - 257
+     - +34.8, strip within 50 ps
+   * - ``desc_*`` to the tracker's order logic
+     - +320.4, 1,583
+     - -13.6
+     - 1,570
+     - +336.0
+   * - tracker, clk_half internal (choice of reference)
+     - +38.4, 1,865
+     - -295.6
+     - 1,569
+     - +36.4
+   * - read-data registers to the east output registers
+     - +179.3, 706
+     - +12.3
+     - 718
+     - +210.7
+   * - crossbar selects to the east output registers
+     - +112.5, 776
+     - -54.5
+     - 721
+     - +93.3
+   * - top, clk_core internal (window read address)
+     - +83.1, 820
+     - -83.9
+     - 736
+     - (+18.2)
+   * - SRAM inputs
+     - +271.6, 513
+     - +104.6
+     - 617
+     - +156.6
+   * - SRAM read data
+     - +727.7, 244
+     - +560.7
+     - 805
+     - +568.9
+   * - clk_half to clk_core
+     - +52.3, 811
+     - -114.7
+     - 696
+     - (+24.7)
+   * - clk_core to clk_half
+     - +38.6, 823
+     - -128.4
+     - 695
+     - (-58.3), logic to be changed
+   * - clk_qtr to clk_core, clk_core to clk_qtr
+     - +191.6, 691; +362.9, 518
+     - +24.6; +195.9
+     - 715; 713
+     - +138.2; +279.9
+   * - clk_qtr to clk_half, clk_half to clk_qtr
+     - +1,149.9, 748; +1,159.5, 700
+     - +815.9; +825.5
+     - 1,564; 1,525
+     - +991.2; +1,021.1
+   * - clk_qtr statistics
+     - +2,462.6, 1,456
+     - +1,794.6
+     - 3,250
+     - +2,121.5
+   * - partition outputs to the top (``ef_push`` to the pop)
+     - +88.9, 800
+     - -78.1
+     - 722
+     - (+15.6)
+   * - top registers to partition registers
+     - +157.0, 724
+     - -10.0
+     - 714
+     - +117.5
+   * - ``fec_*`` outputs
+     - +175.9, 249
+     - +8.9
+     - 258
+     - +74.1
+   * - AHB-Lite inputs
+     - +45.4, 1,302
+     - +45.4
+     - 1,347
+     - +357.9
+   * - AHB-Lite outputs, hclk internal
+     - +910.5, 293; +926.1, 1,508
+     - unchanged
+     - 1,204; 2,434
+     - +988.1; +1,297.5
+
+On release 1.1's netlist one class fails even in SLVT. The crossing from
+``u_advance.pop`` into the tracker's refusal logic
+(``u_tracker.switch_refused``) misses by 58.3 ps with all 19 cells of the path
+in SLVT. Two more classes meet only with SLVT: the window's read address
+(``u_window.switch_hit`` to ``u_window.ram_read_address``) and the path from
+the partitions' ``ef_push`` through the majority to the pop register (edge 2),
+which cannot take a stage. These figures keep 1.1's logic structure, mapped
+for 1.0 ns. Synthesized again at 0.833 ns, the grade's own netlist meets every
+class with the RTL of release 1.1 unchanged, so the grade has no RTL patch.
+The three classes read +146.9, +25.8 and +25.9 ps at SS in the grade's first
+layout (grade_layout_1).
+
+The crossbar band stays where it is. Its read data reach the east output
+registers with 210.7 ps to spare once in LVT, although its wires cause 68% of
+that path. The tracker and the advance control stay near mid-height.
+
+Partition port budgets
+----------------------
+
+The partition's external delays count from the mean arrival of its clock,
+as in release 1.1, and every minimum delay is 0. The share is what each
+budget leaves the partition in a cycle less the 30 ps setup uncertainty
+(0.803 ns of clk_core, 1.636 ns of clk_half). The needs are those of the 1.1
+layout with its data cells in LVT (grade_paths_1). The partition's needs
+come from its own constraints, and the top's from the path across the
+hierarchy less the partition's part.
+
+.. list-table:: Partition port budgets of the grade, ns
+   :header-rows: 1
+   :widths: 44 12 10 10 24
+
+   * - Ports
+     - Clock
+     - 1.1
+     - Grade
+     - Partition's share
+   * - ``lane_data``, ``lane_valid``, ``lane_fault``, input
+     - clk_core
+     - 0.500
+     - 0.500
+     - 0.303
+   * - ``rst_n``, ``ef_pop``, ``ef_flush``, ``offset_value``,
+       ``cfg_pilot_symbol``, ``cfg_pilot_threshold``, ``scan_en``,
+       ``scan_in``, input
+     - clk_core
+     - 0.500
+     - 0.417
+     - 0.386
+   * - ``ef_push``, ``ef_fault``, ``ef_overflow``, ``ef_underrun``,
+       ``sym_data``, ``pilot_phase``, ``pilot_lock``, ``pilot_error``,
+       output
+     - clk_core
+     - 0.500
+     - 0.417
+     - 0.386
+   * - ``scan_out``, output
+     - clk_core
+     - 0.500
+     - 0.620
+     - 0.183
+   * - ``desc_*``, output
+     - clk_half
+     - 1.500
+     - 1.486
+     - 0.150
+   * - every port, shift mode
+     - scan_clk
+     - 3.500
+     - 3.500
+     -
+
+The ports to and from the top's registers keep half the core cycle outside,
+as in release 1.1, for the top's register, the logic beside it and the wire
+across up to half the die. In release 1.1 the partition needed 0.380 ns of its
+share for these inputs and 0.202 ns for these outputs with its cells in LVT,
+and the top 0.317 ns. ``ef_push`` is the exception that binds: it leaves the
+partition at edge 1 and the top registers it as the pop at edge 2, through the
+majority of the eight lanes. The grade's partition delivers it about 150 ps
+after its mean clock arrival, and the top's side meets with +25.9 ps
+(grade_layout_1).
+
+The lane inputs carry a fixed external delay of 450 ps at the chip's pins
+and 50 ps for the top's input strip. At 0.833 ns the 500 ps still leave the
+partition 0.303 ns, of which it needs 0.229 ns in RVT and 0.182 ns in LVT.
+The strip in release 1.1 takes 135.8 ps at SS, an input buffer and a hold
+buffer (``HB4xp67``, 106.6 ps) on each of its 1,039 bits, and across the
+hierarchy the lane inputs would miss by 45.2 ps with those cells. The hold
+buffers serve hold in shift mode at FF, where the scan flops behind the
+pins take their scan inputs. The grade keeps that hold in its constraints,
+and its own layout meets both sides: the worst setup path of the grade's top
+at SS is a lane input into ``u_lane0`` that carries a hold cell of 75.6 ps,
+at +4.9 ps (grade_layout_1). Taking shift-mode hold on these pins as a false
+path would need a proof that no register captures them in shift mode, and is
+not done.
+
+In functional mode the partitions' chain ends still drive the top's
+``scan_out`` pins, which the top holds to the FEC outputs' 500 ps. That
+leaves 303 ps after the top's mean clock arrival for the partition's chain
+end and the wire across the die, of which the wire takes up to 120 ps. The
+partition's share is therefore 183 ps, an output delay of 0.620 ns. With the
+0.417 ns of the other outputs the grade's first layout missed by 49.9 ps at
+the top (grade_layout_1).
+
+``desc_*`` reach the tracker within one clk_half cycle on the path of the
+crossbar selects, where no stage can be added, so 1.636 ns are split again.
+The partition's side is a register and its output wire, which take 0.204 ns
+in the 1.1 layout, 0.161 ns in LVT and 0.131 ns in SLVT. The tracker's order
+logic in release 1.1 is 1,377 ps from the partition's pin to
+``u_tracker.event_select`` through 32 cells (25 RVT, 2 LVT, 5 SLVT), and
+takes 1.447 ns of the cycle with its setup and clock. With its cells in LVT
+it takes 1.151 ns, and in SLVT 0.989 ns. The top's share is set to
+1.486 ns, which leaves the order logic 335 ps in LVT, and the partition
+0.150 ns, which its output registers need faster cells than LVT to meet
+(0.131 ns in SLVT). In the grade's first layout the partition met it and the
+order logic had +522.3 ps (grade_layout_1).
+
+Cell flavours
+-------------
+
+LVT is the base flavour of the grade's synthesis, with SLVT on the worst
+paths, within 35% of each level's cells: the partition is synthesized to
+LVT and SLVT alone. The top's RTL instantiates RVT cells in its clock gates
+and muxes, so its synthesis reads all three flavours. The layout's repair
+then swaps cells between flavours by slack and returns cells that have
+slack to RVT for their leakage. The grade's first layout holds 1,157 LVT,
+8,343 RVT and 159 SLVT cells in a partition (1.6% SLVT) and 7,147 LVT,
+27,263 RVT and 3,491 SLVT cells at the top (9.2%), against 542, 8,753 and 2,
+and 2,245, 35,218 and 1,179 in release 1.1 (grade_layout_1). The table gives
+the kit's speed and leakage ratios, taken from its NLDM tables as the
+geometric mean of eight common cells at 30 ps input slew and 2 fF load.
+
+.. list-table:: Flavours against RVT (grade_paths_1)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - LVT delay
+     - SLVT delay
+     - Leakage, LVT and SLVT
+   * - SS, 0.63 V, 100 C
+     - 0.768
+     - 0.631
+     - 6.8 and 43.5 times
+   * - TT, 0.70 V, 25 C
+     - 0.790
+     - 0.665
+     - 9.6 and 97.3 times
+   * - FF, 0.77 V, 0 C
+     - 0.814
+     - 0.712
+     - 7.8 and 93.3 times
+
+An RVT inverter (INVx1) takes 27.2 ps at SS, 21.8 ps in LVT and 18.2 ps in
+SLVT, and the flop's clock to output 91.2, 67.7 and 54.5 ps. In release 1.1 a
+partition has about 8,750 RVT, 540 LVT and 2 SLVT cells. With the LVT base
+and SLVT on every path left below +20 ps, the 1.1 layout needs 1,307 SLVT
+cells at the top (3.4%) and about 5 in each partition.
+
+Hold
+----
+
+Faster cells shorten the short paths as well. With the RVT data cells in
+LVT at FF, hold buffers included, the worst class of release 1.1's layout
+falls from +19.9 ps to +5.3 ps across the hierarchy (clk_half to clk_core)
+and from +15.7 ps to +8.2 ps in the partition (``offset_value``). In SLVT
+the crossings between clk_core and clk_half fail (-4.3 ps). With the LVT
+base and the SLVT cells of Cell flavours, the worst class keeps +5.4 ps in
+func mode, and shift mode falls from +13.4 ps to +4.4 ps, on data inputs
+that shift mode does not capture. Hold is therefore repaired after the
+flavours are chosen, in both modes at FF, and the top's scripted repair on
+the routed database runs twice, because its first round stops with a few
+misses once its cell moves have used up the setup margin (grade_layout_1).
+
+A port budget counts from the mean clock arrival, which the constraints
+resolve to one register. The hand-off's timing reports read the hand-off's
+own constraints, in which that register is resolved once at SS, and not the
+constraints of the build. Resolved again at FF, as the reports of release
+1.1 did, the reference of the shift-mode outputs moved to a register on
+another clock tree, and the credit for the clock path that launch and
+reference share fell by 19.8 ps at FF in those reports. With the hand-off's
+own constraints the outputs keep their slack (interface_trace_1).
+
+Power and IR drop
+-----------------
+
+Power at the workload scales with the clock, since every unit handles the
+same words per cycle. The figures below are the sign-off's power analysis of
+release 1.1 with every toggle rate of the workload raised by 1.2 and the
+data cells in LVT. Each memory counts with 2.4 mW beside its Liberty view,
+whose dynamic part scales as well. LVT adds 4% to the logic's power beyond
+the clock's 20%, most of it internal power of the faster cells, and its
+leakage stays below 0.1 mW.
+
+.. list-table:: Power at the workload at 1.2 GHz, TT, func mode (grade_paths_1)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - 1.1, mW
+     - Grade, mW
+   * - the top's own cells
+     - 19.46
+     - 24.18
+   * - sixteen memories, from their Liberty view
+     - 88.56
+     - 105.86
+   * - sixteen memories, beside it
+     - 32.00
+     - 38.40
+   * - eight partitions, at 4.908 and 6.121 mW each
+     - 39.27
+     - 48.97
+   * - block
+     - 179.28
+     - 217.41
+
+With these powers on the grids of release 1.1 the static drop rises to the
+figures below. The top's worst points stay where they were, at a clock buffer
+beside the memory column on VDD and near the east edge on VSS, and the top
+keeps 0.08% of its share on VDD. The grade's first layout therefore measures
+the drop before its routing is frozen, and the M5 straps over the memory
+column are the lever.
+
+.. list-table:: Static IR drop at 1.2 GHz (grade_paths_1)
+   :header-rows: 1
+   :widths: 16 10 18 18 14 24
+
+   * - Level
+     - Rail
+     - 1.1
+     - Grade
+     - Limit
+     - Worst place in um
+   * - fau_top
+     - VDD
+     - 1.14%, 7.98 mV
+     - 1.42%, 9.92 mV
+     - 1.5%
+     - (127.764, 148.23)
+   * - fau_top
+     - VSS
+     - 1.10%, 7.68 mV
+     - 1.36%, 9.54 mV
+     - 1.5%
+     - (230.742, 170.1)
+   * - fau_lane
+     - VDD
+     - 0.28%, 1.99 mV
+     - 0.36%, 2.49 mV
+     - 1.0%
+     - as in 1.1
+   * - fau_lane
+     - VSS
+     - 0.28%, 1.95 mV
+     - 0.35%, 2.43 mV
+     - 1.0%
+     - as in 1.1
+
+The block then uses 1.78% of the 2.5% on VDD and 1.71% on VSS.
