@@ -39,6 +39,8 @@ name = "fau_lane"
 lef = "$lane/fau_lane.lef"
 gds = "$lane/fau_lane.gds"
 lib = { slow = "$lane/fau_lane_slow.lib", typical = "$lane/fau_lane_typical.lib", fast = "$lane/fau_lane_fast.lib" }
+# the grade's partition run, which its own build folder holds
+report = "$grade/signoff/fau_lane/report.json"
 
 # In functional mode the chains' last flops still drive the scan outputs, which
 # are held to the budget of the fec outputs.
