@@ -1333,8 +1333,8 @@ paths, within 35% of each level's cells: the partition is synthesized to
 LVT and SLVT alone. The top's RTL instantiates RVT cells in its clock gates
 and muxes, so its synthesis reads all three flavours. The layout's repair
 then swaps cells between flavours by slack and returns cells that have
-slack to RVT for their leakage. The grade's first layout holds 1,157 LVT,
-8,343 RVT and 159 SLVT cells in a partition (1.6% SLVT) and 7,147 LVT,
+slack to RVT for their leakage. The grade's first layout holds 1,421 LVT,
+7,438 RVT and 267 SLVT cells in a partition (2.9% SLVT) and 7,147 LVT,
 27,263 RVT and 3,491 SLVT cells at the top (9.2%), against 542, 8,753 and 2,
 and 2,245, 35,218 and 1,179 in release 1.1 (grade_layout_1). The table gives
 the kit's speed and leakage ratios, taken from its NLDM tables as the

@@ -14,8 +14,7 @@ Partition
 The partition was synthesized to LVT and SLVT. Its cell area came out at
 1,529.3 um2 against 1,530.1 um2 at 1.0 GHz, so the fixed outline starts at
 58% as before. The repair at the floorplan and after the tree returns most
-cells that have slack to RVT (5,680 flavour swaps at the floorplan), and the
-routed partition holds 1,157 LVT, 8,343 RVT and 159 SLVT cells.
+cells that have slack to RVT (5,680 flavour swaps at the floorplan).
 
 With release 1.1's placement density of 0.66 the global route left one
 track of overflow on M2 at (23.9, 12.5) um, among the 1,175 hold buffers
@@ -31,17 +30,21 @@ wire across the die, so the partition gets 183 ps (an output delay of
 620 ps). An output delay of 650 ps left the partition 12.4 ps short at
 global route.
 
-=================================  ===================  ===================
-Partition figure                   release 1.1          grade
-=================================  ===================  ===================
-cells (no taps or fill)            9,297                9,659
-LVT / RVT / SLVT                   542 / 8,753 / 2      1,157 / 8,343 / 159
-utilization                        66.5%                67.7%
-clk_core insertion, SS             188.9 to 218.7 ps    185.4 to 213.3 ps
-global route overflow              0                    0
-routed setup at SS / hold at FF    \+40.7 / \+13.3 ps   \+12.3 / \+14.2 ps
-detailed route violations          0                    0
-=================================  ===================  ===================
+The table gives release 1.1's partition, the first grade layout (budget of
+417 ps on the scan outputs) and the final one (620 ps), which the top uses.
+Slack is the layout's own extraction at SS and FF.
+
+===============================  ===================  ===================  ===================
+Partition figure                 release 1.1          grade, first         grade, final
+===============================  ===================  ===================  ===================
+cells (no taps or fill)          9,297                9,659                9,126
+LVT / RVT / SLVT                 542 / 8,753 / 2      1,157 / 8,343 / 159  1,421 / 7,438 / 267
+utilization                      66.5%                67.7%                66.0%
+clk_core insertion, SS           188.9 to 218.7 ps    185.4 to 213.3 ps    185.8 to 220.6 ps
+global route overflow            0                    0                    0
+setup at SS / hold at FF         \+40.7 / \+13.3 ps   \+12.3 / \+14.2 ps   \+18.9 / \+13.0 ps
+detailed route violations        0                    0                    0
+===============================  ===================  ===================  ===================
 
 Top
 ---

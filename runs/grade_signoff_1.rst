@@ -69,3 +69,10 @@ partitions' power out, as above), partition power 5.60 mW at the workload
 (4.91 mW in release 1.1). The hand-off's timing reports of the same layout
 (``make handoff``, run grade_handoff_1) read the same worst slack within
 7 ps; its power report failed for want of the partitions' power.
+
+Once the partition's run existed, the top's power and IR checks were run
+again alone (``--only power,ir,levels``): 212.1 mW at the workload at TT,
+of which 188.9 mW in the memories and partitions with 2.4 mW assumed for
+each memory, against 179.3 mW in release 1.1, and the same IR drop (1.26%
+VDD, 1.40% VSS). Its levels item still fails, because the partition's run
+says FAIL.

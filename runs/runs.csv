@@ -50,5 +50,6 @@ eco_signoff_1,fau_top_eco,make eco-signoff (goals fail: nets_rerouted; mutants o
 eco_layout_3,fau_top_eco,ECO layout (second routing on changed nets; density 0.45),38.4,0.0,9.2,0,0,-,38642,eco_layout_3.rst
 signoff_3,both,make signoff (release 1.1; ECO),61.2,0.0,14.9,0,0,5306,38642,signoff_3.rst
 release_2,both,release runs (release 1.1),61.2,0.0,14.9,0,0,5306,38642,release_2.rst
-grade_lane_1,fau_lane_1200,routed (density 0.62; scan outputs 0.620 ns outside),12.3,0.0,14.2,0,0,1787.5,9659,grade_layout_1.rst
+grade_lane_1,fau_lane_1200,routed (density 0.62; scan outputs 0.620 ns outside),18.9,0.0,13.0,0,0,1742.7,9126,grade_layout_1.rst
 grade_top_1,fau_top_1200,routed (scripted repair in two rounds),4.9,0.0,18.8,0,0,5492.7,37901,grade_layout_1.rst
+bench_seeds_1,fau_top,bench at seeds 101 to 150 (release 1.1 at 1.0 ns; grade at 0.833 ns),-,-,-,-,-,-,-,bench_seeds_1.rst
