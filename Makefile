@@ -966,13 +966,14 @@ check-tools:
 
 # the bench, coverage and mutants of each level of the grade, CI_JOBS cores for
 # each run; the RTL, benches and patches of releases 1.0 and 1.1 are locked
-# and were judged by their release runs, so for them only the lock is checked
+# and were judged by their release runs, so for them only the lock and the
+# design files are checked
 CI_JOBS ?= 12
 ci-function: check-reset check-reset-fails
-	signoff run signoff/fau_lane.toml --only lock --out $(CI)/lane_lock
-	signoff run signoff/fau_top.toml --only lock --out $(CI)/top_lock
+	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_lock
+	signoff run signoff/fau_top.toml --only lock,design --out $(CI)/top_lock
 	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/fau_top_eco.toml --only lock --out $(CI)/eco_lock
+	signoff run signoff/fau_top_eco.toml --only lock,design --out $(CI)/eco_lock
 	$(MAKE) --no-print-directory grade-sources grade-check-reset
 	signoff run signoff/fau_lane_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/grade_lane_function
 	signoff run signoff/fau_top_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/grade_top_function

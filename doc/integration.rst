@@ -9,50 +9,102 @@ are placed and routed inside it, so the chip sees only the pins of
 ``fau_top``. Functions, ports and registers are in the specification and the
 interface specification.
 
-This manual describes release 1.1. Every table of figures names in its title
-the run record that the figures come from. They all come from run signoff_3,
-which built the layouts of release 1.0 from a clean checkout, made the
-functional ECO of release 1.1 on the top, ran the project's own checks on
-them and then the whole sign-off of the partition, of the 1.0 top and of the
-ECO. Timing at the ports comes from the hand-off's own timing reports on the
-same layout. Release 1.0's figures are in run record signoff_2.
+This manual describes release 2.0, the 1.2 GHz grade. Every table of figures
+names its run in the title. Run grade_signoff_1 is the sign-off of both
+levels of the grade with the project's own checks on their layouts, and
+grade_handoff_1 the reports of the grade's hand-off set. Figures of release
+1.1 come from run signoff_3 and the hand-off set built from it.
 
-Release 1.1
+Release 2.0
 ===========
 
-Release 1.1 changes the tracker's choice of reference lane as a functional
-ECO on the routed top of release 1.0. The reference is now the lane with the
-most locked lanes within the window before it, so that a single lane far
-from the others is refused alone, and LANE_INFO bit 7 shows a refused lane
-(specification, Lock and block tracker and Lanes beyond the window). Where
-all locked lanes lie within 125 words of each other, both releases behave
-the same.
+Release 2.0 has the function of release 1.1, that is the RTL of release 1.0
+with the ECO patch of release 1.1, unchanged, and runs clk_core at 0.833 ns.
+Both levels were synthesized and laid out again for that clock, with LVT as
+the base flavour and SLVT on the worst paths (specification, 1.2 GHz grade).
 
-For the chip the change is confined to the inside of ``fau_top``:
+The grade is a drop-in for release 1.1. The top keeps its ports, pin shapes,
+pin order and outline, which the sign-off command's frozen check compares
+with the floorplan of release 1.0, and the partitions and memories stand
+where they stood. The partition keeps its outline of 98.82 um by 28.08 um.
+The supply straps, which are the block's supply pins, are unchanged.
 
-* The pins, their order and shapes, the outline and the LEF abstract are
-  those of release 1.0. The sign-off command's frozen check compares them
-  with the 1.0 layout, and every start cell outside the changed cones keeps
-  its place.
-* The partitions are unchanged: ``fau_lane``'s GDS, LEF, Liberty and netlist
-  are release 1.0's.
-* The top's GDS, netlists, Liberty views and SPEF are new. The ECO removed
-  464 cells and added 2,865 beside the tracker, 108 of them flops on clock
-  leaves of their domains and in the top's scan chains (run signoff_3).
-* The top's four scan chains (bits 16 to 19) are longer, and two of them now
-  return the bits as shifted in (Scan). Test patterns of release 1.0 do not
-  apply.
-* The port budgets and constraints are unchanged. The slack left at the
-  interfaces moved by a few ps, except the AHB-Lite inputs' setup at SS
-  (27 ps less) and the outputs in shift mode at FF (about 19 ps less in
-  setup and hold), as Port timing gives.
+For the chip the grade differs from release 1.1 in the following:
+
+* clk_core runs at 0.833 ns, and the divided clocks inside the block at
+  1.666 ns (clk_half) and 3.332 ns (clk_qtr). hclk (2.5 ns) and scan_clk
+  (10 ns) are unchanged (Clocks).
+* ``rst_n`` must stay low for at least 19 clk_core cycles (15.8 ns), against
+  16 cycles in release 1.1. The ``hresetn`` minimum is unchanged (Resets).
+* At the workload each partition takes 5.6 mW against 4.9 mW, and the
+  top's own cells 23.2 mW against 19.5 mW, and the block 212.1 mW against
+  179.3 mW. The
+  static IR drop is 1.26% on VDD and 1.40% on VSS at the top, against 1.14%
+  and 1.10%, and 0.44% in the partition, against 0.28% (Power).
+* The port budgets are unchanged apart from the bound on ``rst_n``, now
+  0.833 ns. The clk_core interfaces keep 4.9 ps (lane inputs) to 58.8 ps
+  (fec outputs) of setup at SS, against 110.1 ps to 199.9 ps in release
+  1.1, and hold at FF is at least 19.9 ps at every interface (Port timing).
+* Every view but the LEF abstracts is new: both GDS files, the netlists of
+  both levels, the Liberty views, the SPEF files and the constraints as
+  resolved on the new layouts. Both LEF files are the same as in release
+  1.1.
+* The scan chains were stitched again and have other lengths, so test
+  patterns of release 1.1 do not apply (Scan).
+
+The hand-off's timing reports now read the hand-off set's own constraints,
+which the chip reads too. Those of release 1.1 sourced the build's
+constraints again in each corner's session, which resolves each budget's
+reference register anew. Run record interface_trace_1 traced the two slack
+changes that release 1.1 reported against release 1.0:
+
+* The outputs in shift mode at FF lost about 19 ps of setup and hold in the
+  reports of release 1.1 alone. At FF the reference moved to a register on
+  the clk_half tree, and the credit for the clock path that it shares with
+  the output registers fell from 46.4 ps to 26.6 ps. With the set's own
+  constraints both releases count from the clk_core east branch, and
+  ``fec_data`` keeps 42.1 ps (1.0) and 42.8 ps (1.1) of hold.
+* The AHB-Lite inputs' setup at SS fell by 27 ps in the layout of release
+  1.1. The ECO's copy of the read-data decode for LANE_INFO bit 7 put a
+  fifth load on a decode net, and two nets of the path were routed longer.
+  The grade is synthesized from the RTL, so that copy is gone, and the
+  AHB-Lite inputs have 298.5 ps at SS (grade_handoff_1).
+
+Errata
+======
+
+None. The bench failures of releases 1.0 and 1.1 at seeds outside the list
+(``resets`` at seed 104, ``refused_bit`` at seeds 23, 27 and 32) and the
+failure of the listed ``refused_bit`` run at 0.833 ns were traced to the
+signal and cycle. Each was a fault of the bench: a check that expected what
+no section of the specification asks, or a test that changed the stream
+under traffic still in flight. Control survivor 106 of release 1.1's mutant
+draw (``event_tokenless`` left out of the core reset) cannot be seen at any
+output, because the crossbar reads that flop only after an event has written
+it again. The grade's bench carries the corrected checks and the new cases
+(run record bench_seeds_1). The benches of releases 1.0 and 1.1 stay as
+released.
+
+Earlier releases
+================
+
+Release 1.1 (commit 24be580, runs signoff_3 and release_2) is a functional
+ECO on the routed top of release 1.0 at 1.0 GHz. It takes as the tracker's
+reference the lane with the most locked lanes within the window before it,
+so that a single lane far from the others is refused alone, and shows a
+refused lane in LANE_INFO bit 7 (specification, Lanes beyond the window).
+Release 1.0 (commit fb87014, runs signoff_2 and release_1) is the first
+release, at 1.0 GHz. Both have the pins and outline of release 2.0.
+``make signoff RELEASE=1.1`` and ``make handoff RELEASE=1.1`` still build
+release 1.1 with the layouts of release 1.0 beneath it.
 
 Hand-off set
 ============
 
-``make handoff`` writes the set into ``build/handoff``. The corner names of
-the files are those of the libraries: slow is SS (0.63 V, 100 C), typical is
-TT (0.70 V, 25 C) and fast is FF (0.77 V, 0 C).
+``make handoff`` writes the set of release 2.0 into ``build/grade/handoff``
+(``build/handoff`` with ``RELEASE=1.1``). The corner names of the files are
+those of the libraries: slow is SS (0.63 V, 100 C), typical is TT (0.70 V,
+25 C) and fast is FF (0.77 V, 0 C).
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -73,6 +125,7 @@ TT (0.70 V, 25 C) and fast is FF (0.77 V, 0 C).
        (taps, decaps and fillers), for LVS at the chip
    * - ``sdc/fau_top_func.sdc``, ``sdc/fau_top_shift.sdc``
      - the top's constraints of each mode, as the routed layout resolves them
+       at SS
    * - ``sdc/fau_lane_func.sdc``, ``sdc/fau_lane_shift.sdc``
      - the partition's constraints of each mode
    * - ``lef/fau_top.lef``, ``lef/fau_lane.lef``
@@ -83,7 +136,8 @@ TT (0.70 V, 25 C) and fast is FF (0.77 V, 0 C).
      - extracted wires of each level
    * - ``reports/timing/<level>_<mode>_<corner>.rpt``
      - worst and total slack, the worst slack at each port bus and the ten
-       worst setup and hold paths, for each level, mode and corner
+       worst setup and hold paths, for each level, mode and corner, read
+       with the constraints of the set
    * - ``reports/timing/summary.rpt``
      - the same worst slacks beside the sign-off runs' figures
    * - ``reports/flat/``
@@ -100,7 +154,7 @@ TT (0.70 V, 25 C) and fast is FF (0.77 V, 0 C).
      - the commit, the sign-off verdicts, the stage stamps and the sha256 of
        every file
 
-``sha256sum -c manifest.txt`` in ``build/handoff`` checks every file. It also
+``sha256sum -c manifest.txt`` in the set's folder checks every file. It also
 warns about the manifest's header lines, which are not checksums.
 
 Outline and pins
@@ -112,9 +166,10 @@ north, each 98.82 um by 28.08 um with 8.1 um channels between them, at a lane
 pitch of 36.18 um. East of each partition stands its pair of memories, and
 east of those the crossbar and the output registers. The AHB-Lite slave, the
 configuration and the scan pins are in the north band, and the clock root
-and the dividers in the south band.
+and the dividers in the south band. Outline, pins and the places of the
+partitions and memories are those of releases 1.0 and 1.1.
 
-.. list-table:: Outline (signoff_3)
+.. list-table:: Outline (grade_signoff_1)
    :header-rows: 1
    :widths: 40 60
 
@@ -137,7 +192,7 @@ Every signal pin is a shape at the die edge, 0.192 um deep and 0.024 um wide,
 on the layer of that edge. Pins of one group are 0.192 um apart, which is
 four routing tracks.
 
-.. list-table:: Pin edges (signoff_3)
+.. list-table:: Pin edges (grade_signoff_1)
    :header-rows: 1
    :widths: 12 8 10 70
 
@@ -186,7 +241,7 @@ strip. ``fec_data[128k+b]`` leaves the east edge at the height of
 ``lane_data[128k+b]``, so logical lane k of the FEC output sits in row k
 whatever physical lane carries it.
 
-.. list-table:: Lane rows, pin centres in um (signoff_3)
+.. list-table:: Lane rows, pin centres in um (grade_signoff_1)
    :header-rows: 1
    :widths: 10 18 18 54
 
@@ -247,7 +302,7 @@ Clocks
      - Driver assumed
      - Use
    * - clk_core
-     - 1.0 ns
+     - 0.833 ns
      - ``BUFx4_ASAP7_75t_R``
      - every core register and the memories, and through root clock gates
        clk_half and clk_qtr
@@ -266,7 +321,7 @@ placed close to the pin, at a 50% duty cycle. clk_core and hclk must run
 during their resets. scan_clk may stay low in func mode, and clk_core and
 hclk are not used while ``scan_mode`` is 1.
 
-clk_half (2.0 ns) and clk_qtr (4.0 ns) stay inside. They are gated from
+clk_half (1.666 ns) and clk_qtr (3.332 ns) stay inside. They are gated from
 clk_core by root clock gates beside the core clock's own always-open gate, so
 their edges are clk_core edges, and the constraints create them on the gate
 outputs. The chip needs no clock of its own for them.
@@ -277,95 +332,113 @@ The figures below are measured across the hierarchy with the partitions read
 as netlists, from the clock pin to each register's clock pin, midway between
 the early and the late arrival.
 
-.. list-table:: Insertion delay across the hierarchy, ps (signoff_3)
+.. list-table:: Insertion delay across the hierarchy, ps (grade_signoff_1)
    :header-rows: 1
-   :widths: 14 10 12 22 12 10 20
+   :widths: 12 9 11 20 10 10 9 19
 
    * - Clock
      - Corner
      - Registers
      - Insertion
      - Mean
+     - Mean, 1.1
      - Skew
      - Limit (insertion, skew)
    * - clk_core
      - SS
      - 26,097
-     - 430.1 to 477.9
+     - 423.8 to 477.1
+     - 457.5
      - 458.8
-     - 47.8
+     - 53.3
      - 600, 100
    * - clk_core
      - FF
      - 26,097
-     - 244.8 to 280.0
+     - 237.8 to 282.1
+     - 262.4
      - 264.6
-     - 35.2
+     - 44.3
      - 600, 100
    * - clk_half
      - SS
      - 1,388
-     - 429.7 to 477.4
+     - 430.9 to 467.3
+     - 450.0
      - 457.1
-     - 47.7
+     - 36.4
      - 700, 100
    * - clk_half
      - FF
      - 1,388
-     - 247.7 to 279.1
+     - 251.2 to 278.8
+     - 264.8
      - 265.7
-     - 31.4
+     - 27.6
      - 700, 100
    * - clk_qtr
      - SS
      - 1,268
-     - 427.9 to 454.3
+     - 445.2 to 461.8
+     - 457.3
      - 452.0
-     - 26.4
+     - 16.5
      - 700, 100
    * - clk_qtr
      - FF
      - 1,268
-     - 237.5 to 255.3
+     - 240.2 to 262.4
+     - 256.6
      - 252.6
-     - 17.8
+     - 22.2
      - 700, 100
 
 The largest gap between a divided clock's register and a clk_core register
-that it exchanges data with is 27.2 ps for clk_half and 11.4 ps for clk_qtr
-at SS, and 16.6 ps and 25.1 ps at FF, against a limit of 100 ps.
+that it exchanges data with is 31.7 ps for clk_half and 16.6 ps for clk_qtr
+at SS, and 26.7 ps and 28.3 ps at FF, against a limit of 100 ps.
 
 The sixteen memories take clk_core from a branch of their own off the trunk,
 which the tree builder builds with their 32 clock pins as its load. Their
-clock leads that of their read-data registers by about 90 ps at SS (79.8 to
-96.0 ps in signoff_2; the ECO left their branch as it was), and they are not
-among the registers counted above.
+clock leads that of their read-data registers by 96.5 to 106.6 ps at SS
+(79.8 to 96.0 ps in releases 1.0 and 1.1), and they are not among the
+registers counted above.
 
 hclk clocks only the top's registers, and scan_clk every register in shift
-mode. The sign-off run measures their mean arrival at the top's registers,
-where clk_core arrives within 6 ps of its mean across the hierarchy.
+mode. The sign-off run measures their mean arrival at the top's registers.
 
-.. list-table:: Mean clock arrival at the top's registers, ps (signoff_3)
+.. list-table:: Mean clock arrival at the top's registers, ps (grade_signoff_1)
    :header-rows: 1
-   :widths: 20 16 16 16 16
+   :widths: 16 10 12 12 12 12 12 14
 
    * - Clock
      - Mode
      - SS
      - TT
      - FF
+     - SS, 1.1
+     - TT, 1.1
+     - FF, 1.1
    * - clk_core
      - func
+     - 463.4
+     - 344.3
+     - 275.8
      - 455.3
      - 336.5
      - 269.8
    * - hclk
      - func
+     - 648.1
+     - 482.8
+     - 386.6
      - 671.7
      - 499.9
      - 399.9
    * - scan_clk
      - shift
+     - 680.1
+     - 485.3
+     - 374.0
      - 713.1
      - 515.2
      - 401.2
@@ -392,7 +465,7 @@ mode the synchronized resets are held released.
      - Clocks that must run
    * - rst_n
      - clk_core, clk_half, clk_qtr
-     - 16 clk_core cycles (16 ns)
+     - 19 clk_core cycles (15.8 ns)
      - clk_core and hclk
    * - hresetn
      - hclk
@@ -400,7 +473,9 @@ mode the synchronized resets are held released.
      - clk_core and hclk
 
 Each minimum covers every pipeline and handshake that the reset clears,
-including the handshakes between hclk and clk_qtr. A reset of the core
+including the handshakes between hclk and clk_qtr. The ``rst_n`` minimum
+grew from 16 cycles because the hclk steps of the handshake do not shrink
+with the core clock (specification, 1.2 GHz grade). A reset of the core
 domain alone returns every clk_core, clk_half and clk_qtr register to reset.
 The lanes are then absent and unlocked, the FIFOs flushed, the statistics
 zero and the configuration shadows at their reset values, while the hclk
@@ -426,7 +501,9 @@ The budgets below are the external delays of the block's constraints. They
 count from the mean clock arrival at the block's registers, every minimum
 delay is 0, and the setup uncertainty of 30 ps is taken once inside. The
 func constraints hold ``scan_mode``, ``scan_en`` and ``scan_in`` at 0, and
-the shift constraints hold ``scan_mode`` and ``scan_en`` at 1.
+the shift constraints hold ``scan_mode`` and ``scan_en`` at 1. The budgets
+are those of release 1.1 but for the bound on ``rst_n``, because the
+neighbours' delays do not shrink with the block's clock.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -459,7 +536,7 @@ the shift constraints hold ``scan_mode`` and ``scan_en`` at 1.
    * - rst_n, hresetn
      - func
      - none
-     - 1.0 ns and 2.5 ns to the synchronizer, no hold
+     - 0.833 ns and 2.5 ns to the synchronizer, no hold
    * - every port
      - shift
      - scan_clk
@@ -471,75 +548,95 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every clock input by a
 timing. No path runs from an input to an output.
 
 The slack left at each interface is the worst of its ports, from the top's
-timing with the partitions as their views. Setup is worst at SS and hold at
-FF. Where two ports are named, the first has the worst setup and the second
-the worst hold.
+timing with the partitions as their views and the set's own constraints.
+Setup is worst at SS and hold at FF. Where two ports are named, the first has
+the worst setup and the second the worst hold.
 
-.. list-table:: Slack left at the interfaces, ps (signoff_3)
+.. list-table:: Slack left at the interfaces, ps (grade_handoff_1)
    :header-rows: 1
-   :widths: 32 10 15 15 28
+   :widths: 22 9 13 13 11 11 21
 
    * - Interface
      - Mode
      - Setup, SS
+     - Setup, SS, 1.1
      - Hold, FF
+     - Hold, FF, 1.1
      - Worst port
    * - lane inputs
      - func
+     - 4.9
      - 128.2
+     - 40.1
      - 44.7
      - lane_data
    * - fec outputs
      - func
+     - 58.8
      - 199.9
+     - 23.5
      - 31.6
      - fec_aligned, fec_data
    * - scan_out
      - func
+     - 15.0
      - 110.1
+     - 20.5
      - 27.1
      - scan_out
    * - AHB-Lite inputs
      - func
+     - 298.5
      - 45.4
+     - 19.9
      - 34.9
-     - ahb_hwdata
+     - ahb_hwdata, ahb_haddr
    * - AHB-Lite outputs
      - func
+     - 886.9
      - 910.5
+     - 64.8
      - 54.2
      - ahb_hrdata
    * - rst_n, hresetn
      - func
+     - 810.3, 2,442.8
      - 979.5, 2,450.6
+     - none
      - none
      -
    * - inputs
      - shift
+     - 5,777.6
      - 5,538.0
+     - 21.9
      - 21.4
-     - ahb_hwdata, scan_in
+     - ahb_hwdata, lane_data
    * - outputs
      - shift
+     - 6,586.2
      - 6,589.8
+     - 20.3
      - 16.6
-     - ahb_hrdata, fec_data
+     - ahb_hrdata
 
-The written constraints count each budget from the clock pin of one
-register whose clock arrives near the mean. With the ECO's flops that
-register changed in shift mode, from ``u_crossbar.fec_data[111]`` to
-``u_crossbar.lead_pending``. The outputs in shift mode at FF then read about
-19 ps less slack in both setup and hold than in release 1.0 (16.6 ps hold at
-``fec_data``, 35.7 ps in signoff_2). A fall on both sides points to a smaller
-credit for the clock path that the new reference shares with the output
-registers; this was not traced further. The AHB-Lite inputs' setup at SS fell
-from 72.7 ps to 45.4 ps at ``ahb_hwdata``.
+The budgets stayed as they were, so the shorter cycle takes up to 167 ps
+from the setup slack of the clk_core interfaces, which lost 95 to 141 ps.
+The lane inputs are the tightest, at +4.9 ps, on paths that carry the hold
+buffers of Known limitations. In release 1.1 the worst hold was at
+``scan_in`` among the shift inputs and at ``fec_data`` among the shift
+outputs. Release 1.1's reports counted the shift-mode budgets at FF from a
+reference resolved again at FF, so its shift-mode outputs read about 19 ps
+less than its hand-off constraints give (42.8 ps of hold at ``fec_data``
+with those, interface_trace_1, against 31.2 ps in the grade). The grade's
+figures are read with the set's own constraints throughout.
 
 Inside the block every mode and corner has positive slack. Across the
-hierarchy the worst setup slack is +38.4 ps (func, SS) and the worst hold
-slack +13.4 ps (FF, both modes) in signoff_3. The sign-off run gives
-+61.2 ps setup at SS (func) and +14.9 ps hold at FF (both modes) for the top
-with the partitions as views.
+hierarchy the worst setup slack is +7.1 ps (func, SS) and the worst hold
+slack +11.4 ps (shift, FF) in grade_signoff_1, against +38.4 ps and +13.4 ps
+in release 1.1. The sign-off run gives the top, with the
+partitions as views, +0.8 ps setup at SS (func, at ``lane_data[231]``) and
++9.8 ps hold at FF (both modes), against +61.2 ps and +14.9 ps.
 
 Scan
 ====
@@ -550,55 +647,62 @@ bits 16 to 19 the top's four. The kit's scan flops have only an inverted
 output, so a chain with an odd number of flops returns the complement of the
 bits shifted in.
 
-.. list-table:: Scan chains (signoff_3)
+.. list-table:: Scan chains (grade_signoff_1)
    :header-rows: 1
-   :widths: 30 30 14 26
+   :widths: 26 26 12 12 24
 
    * - Bits
      - Chain
      - Flops
+     - Flops, 1.1
      - At scan_out
    * - 0, 2, 4 to 14
      - chain 0 of each partition
+     - 1,405
      - 1,405
      - complement
    * - 1, 3, 5 to 15
      - chain 1 of each partition
      - 1,406
+     - 1,406
      - as shifted in
    * - 16
      - top
+     - 1,591
      - 1,583
      - complement
    * - 17
      - top
+     - 1,591
      - 1,628
-     - as shifted in
+     - complement
    * - 18
      - top
+     - 1,593
      - 1,582
-     - as shifted in
+     - complement
    * - 19
      - top
+     - 1,591
      - 1,573
      - complement
 
-The chains hold 28,854 flops. The four flops of the two reset synchronizers
-have no scan twin and stay out of them. A full load takes 1,628 scan_clk
-cycles, 16.28 us at the 10 ns period. In release 1.0 the top's chains held
-1,573 flops each and 1,575 on bit 18, all returning the complement; the ECO
-removed 36 flops and added 108, each ahead of a flop of its own clock leaf.
+The chains hold 28,854 flops, as in release 1.1. The four flops of the two
+reset synchronizers have no scan twin and stay out of them. A full load
+takes 1,593 scan_clk cycles, 15.93 us at the 10 ns period. The partitions'
+chains keep their lengths, but their flops were stitched again in the new
+placement, and every top chain now returns the complement.
 
 Shift mode is ``scan_mode`` at 1, which selects scan_clk in the test muxes of
 clk_core and hclk, and ``scan_en`` at 1, which opens every clock gate and
 puts every scan flop on its scan input. ``scan_mode`` is static. In func mode
 the test controller holds ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
 
-Lockup latches (``DLLx1_ASAP7_75t_L``, open while their clock is low) stand
-where a chain passes from one clock tree to the next. Each partition has one
-on chain 1, where it passes from the clk_core tree to the clk_half tree. The
-top's chains are ordered by clock root (hclk, clk_qtr, clk_half, the muxed
-core clock and clk_core) and hold seven.
+Lockup latches (``DLLx1``, open while their clock is low) stand where a chain
+passes from one clock tree to the next. Each partition has one on chain 1,
+where it passes from the clk_core tree to the clk_half tree. The top's
+chains are ordered by clock root (hclk, clk_qtr, clk_half, the muxed core
+clock and clk_core) and hold seven.
 
 Power
 =====
@@ -616,72 +720,86 @@ in each partition, because the drops add. Each sign-off run takes its level's
 supply pins as ideal, the top's at the M9 straps and the partition's at its
 M6 pins, at 0.70 V.
 
-.. list-table:: Static IR drop at the workload (signoff_3)
+.. list-table:: Static IR drop at the workload (grade_signoff_1)
    :header-rows: 1
-   :widths: 12 8 12 10 10 48
+   :widths: 11 7 9 8 9 9 47
 
    * - Level
      - Rail
      - Drop
      - mV
+     - 1.1
      - Limit
      - Worst instance, place in um
    * - fau_top
      - VDD
+     - 1.26%
+     - 8.79
      - 1.14%
-     - 7.98
      - 1.5%
-     - ``clkbuf_leaf_30_clk_core_east`` (127.764, 148.23)
+     - ``clkbuf_5_19__f_clk_core_east`` (128.088, 184.41)
    * - fau_top
      - VSS
+     - 1.40%
+     - 9.82
      - 1.10%
-     - 7.68
      - 1.5%
-     - ``_27664_`` (230.877, 170.1)
+     - ``clkbuf_leaf_43_clk_core_east`` (127.872, 182.52)
    * - fau_lane
      - VDD
+     - 0.44%
+     - 3.07
      - 0.28%
-     - 1.99
      - 1.0%
-     - ``clkbuf_0_clk_core`` (47.52, 14.85), in the partition
+     - ``clkbuf_leaf_47_clk_core`` (95.796, 18.09), in the partition
    * - fau_lane
      - VSS
+     - 0.44%
+     - 3.07
      - 0.28%
-     - 1.95
      - 1.0%
-     - ``clkbuf_0_clk_core`` (47.52, 14.58), in the partition
+     - ``clkbuf_leaf_47_clk_core`` (95.796, 17.82), in the partition
 
-The block therefore uses at most 1.43% of the 2.5% on VDD and 1.37% on VSS.
-The sum is an upper bound, because the top's worst points are a clock buffer
-beside the memory column and an inverter near the east edge, not partition
-pins. The chip has the remaining 1.07% on VDD and 1.13% on VSS for its grid
-down to the M9 straps.
+The top's worst points on both rails are clock buffers of the clk_core
+east tree beside the memory column. The block therefore uses at most 1.69%
+of the 2.5% on VDD and 1.84% on VSS (1.43% and 1.37% in release 1.1), and
+the chip has the remaining 0.81% on VDD and 0.66% on VSS for its grid down
+to the M9 straps.
 
-Each memory counts with 2 mW in power and IR drop beside what its Liberty
-view gives (32 mW for the sixteen), as the specification budgets. At the
-workload the Liberty view gives 5.53 mW a memory, so each counts with about
-7.5 mW.
+Each memory counts with 2.4 mW in power and IR drop beside what its Liberty
+view gives (38.4 mW for the sixteen), the 2 mW of release 1.1 scaled with the
+access rate. At the workload the Liberty view gives 6.61 mW a memory, so
+each counts with about 9.0 mW.
 
-.. list-table:: Power at the workload, TT, func mode (signoff_3)
+.. list-table:: Power at the workload, TT, func mode (grade_signoff_1)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Part
      - mW
+     - 1.1, mW
    * - the top's own cells
+     - 23.15
      - 19.46
    * - sixteen memories, from their Liberty view
+     - 105.76
      - 88.56
-   * - sixteen memories, 2 mW each beside it
+   * - sixteen memories, 2.4 mW each beside it (2 mW in 1.1)
+     - 38.40
      - 32.00
-   * - eight partitions at 4.908 mW each
+   * - eight partitions at 5.598 mW each, from the partition's run
+     - 44.78
      - 39.27
    * - block
+     - 212.09
      - 179.28
 
-The workload is the bench's ``+test=workload`` run of 7,083 ns at full
-throughput. Its activity comes from a simulation without cell delays, so
-glitch power is left out.
+The top's first run of grade_signoff_1 came before the partition's run and
+counted the partitions with no power; the block's figure is that of the
+top's power check run again once the partition's run existed. The workload is
+the bench's ``+test=workload`` run of 6,010 ns at full throughput. Its
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 Estimates and what is not measured
 ==================================
@@ -693,14 +811,10 @@ Estimates and what is not measured
   cell in ``fau_top.gds`` at each of its sixteen places. The chip merges the
   memory's own layout under that name, and DRC and LVS of the memory and of
   its connections are the chip's.
-* The router's repair of crosstalk noise is turned off for the nets into and
-  over the partitions, because it made the top unroutable and no limit asks
-  for it. No check measures crosstalk noise or its effect on delay, so
-  glitches on those nets are not excluded.
 * The deck checks a fifth of the die's 10 um windows in each sign-off run
-  (144 of the top's 720 windows in signoff_3). A passing DRC covers that
+  (144 of the top's 720 windows in grade_signoff_1). A passing DRC covers that
   sample. The ``gds/fau_top.gds`` of the hand-off set is the file that the
-  ECO's sign-off run of signoff_3 checked.
+  top's sign-off run of grade_signoff_1 checked.
 * The kit's extraction rules have one corner. The three SPEF files of a
   level carry the same resistances and capacitances, in files of their own so
   that each corner reads one.
@@ -710,20 +824,70 @@ Estimates and what is not measured
   0), so capture at scan_clk is not timed.
 * The IR drop is static. Dynamic drop and electromigration are not judged.
 
+Known limitations
+=================
+
+These hold for the grade as for release 1.1. The first three follow from the
+RTL as frozen and are described in the specification (Lanes beyond the
+window).
+
+* Locked lanes whose blocks arrive more than 125 words apart cannot all be
+  aligned, and the tracker refuses the lanes outside the largest group. A
+  refused lane keeps its order entry until the next frame start with a known
+  order and is read at delay 2 meanwhile, so its logical lane of
+  ``fec_data`` carries unaligned words, whose value is free, while
+  ``fec_aligned`` is low.
+* LANE_INFO shows a refused lane's read delay as 2, not its distance. Bit 7
+  marks the lane as refused.
+* Three changes of the reference in quick succession can bring a refused
+  lane back into a frame-start decision.
+* Lane input bits carry a hold buffer at the top where hold in shift mode at
+  FF needs one: 580 of the 1,040 bits, with 591 buffers (1,039 in release
+  1.1). The input budget lets lane data change at the mean clock arrival
+  itself, and a port budget gets no credit for the derates on the clock path
+  that launch and capture share. Without its buffers the worst bit would
+  miss by 7.8 ps in shift mode at FF (hold classes of grade_signoff_1). The
+  buffers lie on the lane inputs' setup paths, the grade's tightest class,
+  which keeps +0.8 ps at SS in the top's sign-off run (``lane_data[231]``
+  into ``u_lane1``). A false path on the shift-mode hold of these pins would
+  need a proof that no register captures them in shift mode, and is not
+  taken.
+* The memories' clock leads their read-data registers by 96.5 to 106.6 ps
+  at SS. At that lead neither the memory inputs nor the read data need hold
+  buffers, and none stands on the memories' 2,336 input bits, but the
+  read-data hold at SS is +26.4 ps (+39.7 ps in release 1.1) and the
+  memory-input hold at FF +29.2 ps (+26.2 ps), both from the flat check of
+  grade_signoff_1. Each ps of lead gives the memory inputs about 0.6 ps of
+  hold at FF and takes 1 ps from the read data at SS, so no lead raises
+  both.
+* The top's layout turns off the router's repair of nets into and over the
+  partitions against crosstalk noise, because it made the top unroutable and
+  no limit asks for it. Crosstalk glitches on those nets are not repaired,
+  and no check measures crosstalk noise or its effect on delay.
+* The four-state reset check simulates the RTL, whose X-optimism can hide an
+  unknown (an unknown LANE_ENABLE did not reach ``fec_valid`` in that
+  simulation). The gate-level runs of the sign-off command start from random
+  and all-ones states instead.
+* A passing DRC covers the fifth of the die's windows that the deck sampled
+  (Estimates and what is not measured).
+* The SRAM's timing and power come from its single typical view with a 10%
+  derate, so the top's figures around it are estimates.
+
 Rebuilding the views
 ====================
 
-``make signoff`` builds both levels of release 1.0 from a clean checkout,
-runs the project's own checks and the whole sign-off of the partition and of
-the top, and then makes the ECO of release 1.1 with its own checks and
-sign-off. ``make handoff`` on the same commit then builds the views of the
-ECO's top and assembles the set of release 1.1 from that build, with the
-partition of release 1.0. ``make handoff-views`` only assembles, so it also
-runs on a finished build whose stage keys belong to another commit. It fails
-on any input that is missing and on any build file that differs from the one
-the sign-off runs read, and the manifest records which stage stamps belong to
-the commit. ``make check-handoff-fails`` shows those checks failing on bad
-inputs.
+``make signoff`` builds both levels of the grade from a clean checkout into
+``build/grade`` and runs the project's own checks and the whole sign-off of
+the partition and of the top. It also builds the floorplan of release 1.0,
+against which the frozen check compares the top. ``make handoff`` on the same commit then
+builds the views of both levels and assembles the set. ``make
+grade-handoff-views`` only assembles, so it also runs on a finished build
+whose stage keys belong to another commit. It fails on any input that is
+missing and on any build file that differs from the one the sign-off runs
+read, and the manifest records which stage stamps belong to the commit.
+``make check-handoff-fails`` shows those checks failing on bad inputs. With
+``RELEASE=1.1`` the first two targets build release 1.0's levels and the ECO
+of release 1.1 in ``build`` instead.
 
 .. list-table:: Sources of the views
    :header-rows: 1
@@ -733,27 +897,27 @@ inputs.
      - Made by
      - From
    * - GDS of the top and the partition
-     - make eco-gds, make lane-gds
+     - make grade-top-gds, make grade-lane-gds
      - the flow's GDS merge
    * - routed netlists
-     - make eco-layout, make lane-final
+     - make grade-top-final, make grade-lane-final
      - the final databases
    * - netlist for LVS
-     - make handoff-views
+     - make grade-handoff-views
      - both final databases, through the router
    * - constraints of each mode
-     - make handoff-views
-     - the constraints, resolved on the routed databases
+     - make grade-handoff-views
+     - the constraints, resolved on the routed databases at SS
    * - LEF, Liberty and SPEF
-     - make top-views, make lane-views
+     - make grade-top-views, make grade-lane-views
      - the final databases, one session a corner, from func constraints
        without port drivers
    * - timing reports
-     - make handoff-views
-     - the final databases, the SPEF of the set and the constraints
+     - make grade-handoff-views
+     - the final databases, the SPEF and the constraints of the set
    * - flat timing and clock reports
-     - make check-top-flat, make check-top-clocks
+     - make grade-check-top-flat, make grade-check-top-clocks
      - both levels' netlists and wires in one timer
    * - IR and power reports
-     - make handoff-views
+     - make grade-handoff-views
      - the sign-off runs' IR, power and report files
