@@ -964,19 +964,24 @@ ci: check-tools ci-function ci-lane ci-top ci-grade
 check-tools:
 	@$(check_tools)
 
-# the bench, coverage and mutants of each level of the grade, CI_JOBS cores for
-# each run; the RTL, benches and patches of releases 1.0 and 1.1 are locked
+# the bench, coverage and mutants of each level of the grade, both levels side
+# by side with CI_JOBS cores each; the RTL, benches and patches of releases 1.0 and 1.1 are locked
 # and were judged by their release runs, so for them only the lock and the
 # design files are checked
-CI_JOBS ?= 12
+CI_JOBS ?= 7
 ci-function: check-reset check-reset-fails
 	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_lock
 	signoff run signoff/fau_top.toml --only lock,design --out $(CI)/top_lock
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/fau_top_eco.toml --only lock,design --out $(CI)/eco_lock
 	$(MAKE) --no-print-directory grade-sources grade-check-reset
-	signoff run signoff/fau_lane_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/grade_lane_function
-	signoff run signoff/fau_top_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/grade_top_function
+	mkdir -p $(CI)
+	signoff run signoff/fau_lane_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI)/grade_lane_function > $(CI)/grade_lane_function.log 2>&1 & lane=$$!; \
+	signoff run signoff/fau_top_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI)/grade_top_function > $(CI)/grade_top_function.log 2>&1; top=$$?; \
+	wait $$lane; lane=$$?; tail -n 1 $(CI)/grade_lane_function.log $(CI)/grade_top_function.log; \
+	[ $$lane -eq 0 ] && [ $$top -eq 0 ]
 
 ci-lane: lane-place check-connect check-connect-fails lane-equivalence lane-early check-floorplan check-floorplan-fails
 
