@@ -1468,3 +1468,7 @@ column are the lever.
      - as in 1.1
 
 The block then uses 1.78% of the 2.5% on VDD and 1.71% on VSS.
+
+The grade's own layout gave 212.3 mW at the workload and a static drop of
+1.26% on VDD and 1.40% on VSS at the top, below these estimates, and 0.44% in
+the partition, above its estimate and within its 1.0% (grade_signoff_2).

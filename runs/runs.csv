@@ -53,3 +53,5 @@ release_2,both,release runs (release 1.1),61.2,0.0,14.9,0,0,5306,38642,release_2
 grade_lane_1,fau_lane_1200,routed (density 0.62; scan outputs 0.620 ns outside),18.9,0.0,13.0,0,0,1742.7,9126,grade_layout_1.rst
 grade_top_1,fau_top_1200,routed (scripted repair in two rounds),4.9,0.0,18.8,0,0,5492.7,37901,grade_layout_1.rst
 bench_seeds_1,fau_top,bench at seeds 101 to 150 (release 1.1 at 1.0 ns; grade at 0.833 ns),-,-,-,-,-,-,-,bench_seeds_1.rst
+grade_signoff_1,both,sign-off (grade; release 1.1's bench at 0.833 ns),0.8,0.0,9.8,0,0,5237,37901,grade_signoff_1.rst
+grade_signoff_2,both,sign-off (grade's bench; partition whole; top's function checks),0.8,0.0,9.8,0,0,5237,37901,grade_signoff_2.rst

@@ -20,9 +20,15 @@ limitations. Run records are in `runs/` (one line per run in
 
 ## Status
 
-Release 2.0 is in progress: both levels are laid out at 0.833 ns (run record
-grade_layout_1) and their sign-off runs (grade_signoff_1) pass every check
-but the bench run refused_bit at 0.833 ns.
+Release 2.0 is not signed off yet. Both levels are laid out at 0.833 ns
+(run record grade_layout_1) on the development build. The partition's
+sign-off run passes every check but `record`, which needs the release
+build's rows in `runs/signoff.csv` (grade_signoff_2). The top's runs pass
+every check of its layout (grade_signoff_1) and of its bench, coverage,
+mutants, gate-level runs, power and IR (grade_signoff_2); its `levels` item
+waits for the partition's PASS. No RTL fault was found, so the grade has no
+RTL patch; the bench failures of releases 1.0 and 1.1 were faults of the
+bench (run record bench_seeds_1).
 
 Release 1.1 is commit 24be580 (runs `signoff_3` and `release_2`), a
 functional ECO on the routed top of release 1.0 that changes the tracker's
@@ -36,15 +42,15 @@ Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
 specification (Levels and targets, 1.2 GHz grade). Figures are the sign-off
-command's from run grade_signoff_1 unless an own check is named.
+command's from run grade_signoff_1 unless another run or an own check is named.
 
-| target | limit | grade_signoff_1 |
+| target | limit | measured |
 |---|---|---|
 | throughput | 64 symbols per cycle | 64 |
 | latency, latest lane | at most 11 cycles in every lock state | 11 |
-| bench | every run passes at 833 ps | open |
-| line and branch coverage | at least 90% | open |
-| mutants caught | at least 85% (control 70%) | open |
+| bench | every run passes at 833 ps | partition 16 of 16, top 17 of 17, 833 ps (grade_signoff_2) |
+| line and branch coverage | at least 90% | 100% / 100% at both levels (grade_signoff_2) |
+| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 100% (100%) (grade_signoff_2) |
 | outline | 5:4; at most 70,568 um2 (top), 2,775 um2 (partition) | 237.6 x 297.0 um, 70,567 um2; 98.82 x 28.08 um, 2,774.9 um2 |
 | partition cells | about 19,000 | 6,848 after synthesis, 9,126 placed |
 | top cells | about 19,000 plus hold buffers | 27,232 after synthesis, 37,901 placed, 1,184 of them hold buffers, none on memory inputs (own) |
@@ -59,7 +65,7 @@ command's from run grade_signoff_1 unless an own check is named.
 | divided clocks to clk_core | within 100 ps | clk_half 31.7 ps, clk_qtr 28.3 ps (own) |
 | clock pin slew, TT | at most 60 ps | partition 30.0 ps, top 40.1 ps |
 | static IR drop | partition 1.0%, top 1.5% | partition 0.44%; top 1.26% VDD, 1.40% VSS |
-| power at the workload, TT | none | 212.1 mW, of which 188.9 mW in the memories (2.4 mW assumed each) and partitions; partition 5.6 mW |
+| power at the workload, TT | none | 212.3 mW with 2.4 mW assumed for each memory; partition 5.6 mW (grade_signoff_2) |
 | SLVT share | at most 35% | partition 2.9%, top 9.2% (own) |
 | partition utilization, floorplan | 58% | 58.4% (own) |
 | channels between partitions | at most 12 um | 8.1 um (own) |
@@ -90,6 +96,9 @@ command's from run grade_signoff_1 unless an own check is named.
   keys are unchanged. Their hand-off's timing reports now read the hand-off's
   own constraints, so a rebuilt 1.1 set reports the shift outputs about 20 ps
   better than release_2's set (run record interface_trace_1).
+- The hand-off set of 2.0 (`make handoff`, development build) stopped at
+  its power report, which read the top's first run without the partitions'
+  power; its timing, flat and clock reports stand (grade_signoff_1).
 - The design's known limitations are listed in the integration manual.
 
 ## Building and checking
