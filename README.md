@@ -110,7 +110,9 @@ bench, coverage and mutant checks of both levels side by side
 (`CI_JOBS`, default 7, cores each), the partition's flow through global
 placement with its equivalence proof, early sign-off and floorplan, supply
 and scan checks for release 1.0 and for the grade, and the early sign-off of
-each top on its synthesized netlist.
+each top on its synthesized netlist. A fresh clone of commit 29b0307 with an
+empty HOME passed it in 23 min 36 s with the defaults, beside a sign-off run
+on 8 threads for part of that time.
 
 | target | what it does |
 |---|---|
