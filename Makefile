@@ -902,23 +902,23 @@ check-reset-fails:
 	! $(call simulate_rtl,$(RESET_CHECK)/cut/files.f,fau_reset_check_tb,$(RESET_CHECK)/cut/reset.log)
 	grep -q '^reset check: FAIL' $(RESET_CHECK)/cut/reset.log
 
-# release 2.0, the 1.2 GHz grade of release 1.1: the ECO's sources with the
-# patches in grade/, both levels laid out again by the same rules in a build
-# folder of their own with the grade's constraints and flow settings;
-# grade-TARGET runs TARGET there
+# release 2.0, the 1.2 GHz grade of release 1.1: the ECO's patched sources
+# with the patches in grade/ on top, both levels laid out again by the same
+# rules in a build folder of their own with the grade's constraints and flow
+# settings; grade-TARGET runs TARGET there
 GRADE := $(BUILD)/grade
 GRADE_SRC := $(GRADE)/src
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
-GRADE_SOURCES_KEY := $(call key,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_RELEASED) designs/fau_lane.json scripts/eco_design.py,)
+GRADE_SOURCES_KEY := $(call key,$(GRADE_PATCHES) designs/fau_lane.json scripts/eco_design.py,$(ECO_SOURCES_KEY))
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/done.$(GRADE_SOURCES_KEY)
 
-$(GRADE_SRC)/done.$(GRADE_SOURCES_KEY): $(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_RELEASED) designs/fau_lane.json scripts/eco_design.py
+$(GRADE_SRC)/done.$(GRADE_SOURCES_KEY): $(ECO_SRC)/done.$(ECO_SOURCES_KEY) $(GRADE_PATCHES) designs/fau_lane.json
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r rtl model tb macros design.json designs $(GRADE_SRC)
-	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	cp -r $(addprefix $(ECO_SRC)/,rtl model tb macros design.json) designs $(GRADE_SRC)
+	for patch in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py $(GRADE_SRC)/design.json --root $(GRADE_SRC) --out $(GRADE_SRC)/design_1200.json
 	$(PYTHON) scripts/eco_design.py $(GRADE_SRC)/designs/fau_lane.json --root $(GRADE_SRC) --out $(GRADE_SRC)/fau_lane_1200.json
 	touch $@
@@ -964,10 +964,10 @@ ci: check-tools ci-function ci-lane ci-top ci-grade
 check-tools:
 	@$(check_tools)
 
-# the bench, coverage and mutants of each level of the grade, both levels side
-# by side with CI_JOBS cores each; the RTL, benches and patches of releases 1.0 and 1.1 are locked
-# and were judged by their release runs, so for them only the lock and the
-# design files are checked
+# the bench, coverage and mutants of each level of the grade, both levels
+# side by side with CI_JOBS cores each; the RTL, benches and patches of
+# releases 1.0 and 1.1 are locked and were judged by their release runs, so
+# for them only the lock and the design files are checked
 CI_JOBS ?= 7
 ci-function: check-reset check-reset-fails
 	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_lock
@@ -985,10 +985,7 @@ ci-function: check-reset check-reset-fails
 
 ci-lane: lane-place check-connect check-connect-fails lane-equivalence lane-early check-floorplan check-floorplan-fails
 
-ci-top: lane-placed-views
-	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI) LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
-	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
-	signoff run signoff/fau_top.toml -D lane=$(LANE_PLACED_VIEWS) --early $(CI)/fau_top/synth/fau_top.v --out $(CI)/top_early
+ci-top: ci-top-early
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI)/eco TOP_RTL="$(ECO_RTL)" LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) \
 	  LANE_VIEWS_DONE=$(LANE_PLACED_VIEWS)/done.$(LANE_PLACED_VIEWS_KEY)
@@ -997,7 +994,8 @@ ci-top: lane-placed-views
 
 # the grade's partition through global placement with its equivalence proof
 # and its floorplan, scan and supply checks, and the early sign-off of both
-# levels, the top's on its synthesized netlist with the partition's placed views
+# levels; the early sign-off of a top on its synthesized netlist, with the
+# partition's placed views, serves release 1.0's top and the grade's
 .PHONY: ci-grade ci-top-early
 
 ci-grade: grade-sources

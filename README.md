@@ -42,7 +42,11 @@ Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
 specification (Levels and targets, 1.2 GHz grade). Figures are the sign-off
-command's from run grade_signoff_1 unless another run or an own check is named.
+command's from run grade_signoff_1 unless another run or an own check is
+named. Both runs were made on the development build. Its layouts were built
+from the inputs of commit 3d801b8, whose stage keys no later commit changes,
+and grade_signoff_2 ran the sources and bench of commit fd36030. Neither is a
+release run.
 
 | target | limit | measured |
 |---|---|---|
