@@ -81,7 +81,7 @@ $(TOP)/place.$(TOP_PLACE_KEY): $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY)
 # gates opened for the timer as in the flow
 top-timing: top-place
 	mkdir -p $(TOP)/timing
-	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath constraints/fau_top/$(mode).sdc) \
+	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(mode))) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP)/timing/$(mode).sdc;)
 	$(foreach mode,func shift,PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(TOP_SLOW_LIBS)" \
 	  REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP)/timing/$(mode).sdc REPORT_OUT=$(TOP)/timing/$(mode)_slow \
@@ -90,7 +90,7 @@ top-timing: top-place
 
 # constraints and taps of the placed top
 top-early: top-place
-	signoff run signoff/fau_top.toml -D lane=$(LANE_VIEWS) --early $(TOP_PLACED_DEF) --out $(TOP_EARLY)
+	signoff run $(TOP_SIGNOFF_CONFIG) -D lane=$(LANE_VIEWS) --early $(TOP_PLACED_DEF) --out $(TOP_EARLY)
 
 # picture in 16 colours, to keep it small
 top-image: top-place
