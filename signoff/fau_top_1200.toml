@@ -75,12 +75,12 @@ reason = "four-phase transfer and snapshot handshakes between hclk and clk_qtr, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_ahb_regs.lock_count", "u_control.u_ahb_regs.unlock_misses", "u_control.u_ahb_regs.pilot_symbol", "u_control.u_ahb_regs.pilot_threshold", "u_control.u_ahb_regs.lane_enable"]
-reason = "configuration words stay still while a transfer request crosses, and the clk_qtr shadows load on the synchronized request"
+reason = "the transferred configuration words stay still while a transfer request crosses, because only a transfer start loads them and hresetn does not clear them, and the clk_qtr shadows load on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_stats.count_snapshot", "u_control.u_stats.snapshot_*"]
-reason = "snapshot words stay still from the snapshot strobe until the next request, and the bus reads them only while the snapshot handshake is idle"
+reason = "snapshot words stay still from the snapshot strobe until the next request, and the bus reads them only while the snapshot handshake is idle; the core reset leaves them until the clk_qtr edge that ends it, when the bus still sees the core domain in reset and answers their reads with ERROR"
 
 [[crossing]]
 scheme = "reset"
