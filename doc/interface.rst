@@ -26,7 +26,7 @@ Top ports
      - 1
      -
      - south
-     - core clock, 1.0 ns
+     - core clock, 0.833 ns
    * - rst_n
      - in
      - 1
@@ -197,40 +197,43 @@ window, and it is readmitted as the specification describes once the fault is
 clear. A lane whose valid departs from its copy of the pattern (a stall without
 ``lane_fault``, for example) is made absent at the first differing cycle and
 readmitted after 16 cycles of agreement. The other lanes keep their pop and
-alignment. A lane whose lag has changed never agrees again and stays absent
-until the next core reset.
+alignment. A change of a lane's lag breaks the conditions above, and its
+outcome is free.
 
 FEC outputs
 -----------
 
 The east output register loads ``fec_valid`` as 1 at edge n + 8 when the
-latest copy's ``lane_valid`` was captured as 1 at edge n. The word then
-delivered is the shifted word completed by that valid word, so its first
-symbol was captured at the valid before. ``fec_valid`` is 0 for the first valid
-after reset, which only loads the held words, and for words repeated after the
-reference has moved later, up to 127 of them (specification, Lock and block
-tracker). ``fec_data``, ``fec_block_start`` and
+latest copy's ``lane_valid`` was captured as 1 at edge n, from the first valid
+after reset on. The word then delivered is the shifted word completed by that
+valid word, so its first symbol was captured at the valid before. ``fec_valid``
+is 0 for words repeated after the reference has moved later, up to 127 of them
+(specification, Lock and block tracker). ``fec_data``, ``fec_block_start`` and
 ``fec_frame_start`` are meaningful only while ``fec_valid`` is 1.
 
 ``fec_data`` holds zero for a logical lane that has no entry in the lane order
 and for an absent lane. After reset the order is empty, so ``fec_data`` is zero
 until the first frame start with a known order. ``fec_block_start`` and
-``fec_frame_start`` are 0 while no lane is aligned.
+``fec_frame_start`` are 0 while no lane has an entry in the lane order.
 
 ``fec_aligned`` rises together with ``fec_frame_start`` on the first word of
-the frame from which the configuration is in force. It falls at most 8 clk_core
+the frame from which the configuration is in force, and only on a frame start
+sent with ``fec_valid`` 1, not in a repeat slot. It falls at most 8 clk_core
 cycles after the event that ends that configuration is captured: a lane's
 fault, overflow or underrun, a lane disabled by a transfer, or the miss that
-returns a lane to HUNT. It also stays low while a frame start leaves the order
-unknown.
+returns a lane to HUNT. It also falls within 9 clk_core cycles after a lane's
+departure from the pattern is captured, and stays low while a frame start
+leaves the order unknown.
 
 Clocks, resets and test ports
 -----------------------------
 
 The resets are asynchronous and reach only the reset synchronizers. Their
-minimum lengths are 16 clk_core cycles for ``rst_n`` and 8 hclk cycles for
-``hresetn``, and both clocks must run during a reset. No port takes a transfer
-while the logic behind it is in reset.
+minimum lengths are 19 clk_core cycles for ``rst_n`` (specification, 1.2 GHz
+grade) and 8 hclk cycles for ``hresetn``, and both clocks must run during a
+reset. No port takes a transfer while the logic behind it is in reset. The
+outputs hold the values below from the second clk_core edge after ``rst_n``
+falls and from the second hclk edge after ``hresetn`` falls.
 
 .. list-table:: Outputs during reset
    :header-rows: 1
@@ -384,25 +387,39 @@ the time the hclk side sees the core domain in reset until it sees it leave
 reset. STATUS bit 16 + i is 1 while lane i has an entry in the lane order.
 LANE_INFO gives the offset applied to the shifter, the logical lane of
 the lane's order entry (0 without an entry), the read delay (2 to 127) and the
-tracked pilot phase. Its bit 7 is 1 while the lane is locked and refused by
-the reference in force, because its skew against that reference lies outside
-0 to 125 words, and its read delay then shows 2. The bit changes on the same
-core edge as the read delay field, and up to three clk_half cycles after a
-change of the lane's lock state, so one snapshot can show STATUS and bit 7 that
-far apart (specification, Lanes beyond the window). Release 1.0 reads 0 in
-bit 7. The snapshot registers read 0 after a core reset until the
-first snapshot.
+tracked pilot phase. STATUS bits 23:16 and 25 and the logical lane in
+LANE_INFO show a new order from the core edge at which its frame's first word
+enters the read-data registers, one core cycle before that word reaches the
+outputs. A locked lane that waits to join through a switch, and is not among
+the lanes that the switch took when armed, is read, and shown, at delay 2 from
+that switch until it joins (specification, Lock and block tracker). Bit 7 of
+LANE_INFO is 1 while the lane is locked and refused by the reference in force,
+because its skew against that reference lies outside 0 to 125 words, and its
+read delay then shows 2. The bit changes on the same core edge as the read
+delay field, and up to three clk_half cycles after a change of the lane's lock
+state, so one snapshot can show STATUS and bit 7 that far apart
+(specification, Lanes beyond the window). Release 1.0 reads 0 in bit 7.
+
+The snapshot registers keep their values through a core reset and are cleared
+at the clk_qtr edge that ends it, while the hclk side still sees the core
+domain in reset and answers every access that needs it with ERROR. They read 0
+after a core reset until the first snapshot.
 
 Transfer and snapshot
 ---------------------
 
-Writing 1 to TRANSFER copies LOCK_CFG, PILOT_CFG and LANE_ENABLE into the
-clk_qtr shadows as one set. Every consumer sees the new set from the same clk_qtr
-edge on. Writing 1 to SNAPSHOT copies the status and all counters into the
-snapshot registers and clears the counters, in one clk_qtr edge. Both bits may
-be written together, and each is busy in CTRL from the write until its
-handshake has returned to idle. After the core domain leaves reset the hclk
-side starts one transfer by itself, which CTRL shows as busy.
+Writing 1 to TRANSFER starts a transfer. A transfer start copies LOCK_CFG,
+PILOT_CFG and LANE_ENABLE into a transfer register on the hclk side, which only
+a transfer start loads and ``hresetn`` does not clear. The clk_qtr shadows load
+from it as one set within 4 clk_qtr cycles of the hclk edge that raises the
+request, before CTRL bit 0 falls, and every consumer sees the new set from the
+same clk_qtr edge on. One pilot error more or less per lane can follow a change
+of PILOT_CFG, for the word in the correlator at that edge. Writing 1 to
+SNAPSHOT copies the status and all counters into the snapshot registers and
+clears the counters, in one clk_qtr edge. Both bits may be written together,
+and each is busy in CTRL from the write until its handshake has returned to
+idle. After the core domain leaves reset the hclk side starts one transfer by
+itself, which CTRL shows as busy.
 
 The counters are 16 bits and stop at 0xFFFF. An event in the clk_qtr cycle of
 a snapshot is counted after the clear, so it appears in the next snapshot.
@@ -473,8 +490,9 @@ while the partition is in reset.
      - in
      - 1
      - clk_core
-     - lane absent, empties the FIFO, held word, shifter and push counter at
-       the next edge, and stops pushes and pops
+     - lane absent, empties the FIFO, held word, shifter and push counter and
+       clears the pilot scores, phase, lock and error at the next edge, and
+       stops pushes and pops
    * - ef_overflow
      - out
      - 1
@@ -606,25 +624,27 @@ Requests that meet
        transfer after the reset
    * - AHB access before the hclk side sees a core reset (up to 3 hclk cycles
        after it starts)
-     - completes as if the core were running. A transfer or snapshot begun
-       then is abandoned and its busy flag cleared. A read returns the old
-       value or 0.
+     - completes as if the core were running, and a read of a snapshot
+       register returns its whole old value. A transfer or snapshot begun then
+       is abandoned and its busy flag cleared.
    * - ``rst_n`` during a transfer
      - the shadows take their reset values and then the hclk configuration by
        the transfer after the reset
    * - ``hresetn`` during a transfer
-     - the shadows keep their previous set, take the set being transferred or
-       take the configuration registers' reset values. A mixture cannot be
-       excluded where the copy meets the reset edge, so software repeats the
-       transfer after ``hresetn``.
+     - the shadows keep their previous set or take the set being transferred,
+       whole. The configuration registers then read their reset values while
+       the shadows keep their set, so software writes and transfers its
+       configuration again after ``hresetn``.
    * - ``hresetn`` during a snapshot
      - the snapshot is made or not, and the counters are cleared only when it
        is made
    * - AHB address phase in the first two hclk cycles after ``hresetn`` rises
      - ignored with an OKAY response
-   * - two sync matches within two cycles in one lane
-     - the later one wins, and the earlier is neither reported nor counted.
-       Real markers are 64 words apart.
+   * - sync match that loads the token register at the core edge after
+       another's, in one lane
+     - it replaces that token before it is shown, and the earlier token is
+       neither reported nor counted. Matches further apart are each reported,
+       and real markers are 64 words apart.
    * - sync matches at several offsets of one word
      - the lowest offset wins
    * - SRAM read of the address being written
@@ -697,8 +717,12 @@ so a port budget and the time left inside add up to the period less 30 ps.
 The partition's budgets come from the top's. A lane input crosses the top's
 west strip (an input buffer and a few um of wire) before the partition pin, so
 the top's 450 ps grows by 50 ps. Paths between a partition register and a top
-register share the 1.0 ns cycle equally, because the top's half holds its own
-register's clock-to-output or setup and the wire across up to half the die.
+register keep half the 0.833 ns core cycle, 417 ps, outside the partition,
+because the top's half holds its own register's clock-to-output or setup and
+the wire across up to half the die. The partition's ``scan_out`` drives the
+top's ``scan_out`` pins, which keep the FEC outputs' 500 ps in func mode, and
+leaves the partition 183 ps of the cycle, an output delay of 620 ps
+(specification, Partition port budgets).
 
 .. list-table:: fau_lane budgets
    :header-rows: 1
@@ -711,22 +735,25 @@ register's clock-to-output or setup and the wire across up to half the die.
      - clk_core
      - input 500 ps
    * - rst_n, ef_pop, ef_flush, offset_value, cfg_pilot_symbol,
-       cfg_pilot_threshold
+       cfg_pilot_threshold, scan_en, scan_in
      - clk_core
-     - input 500 ps
+     - input 417 ps
    * - ef_push, ef_fault, ef_overflow, ef_underrun, sym_data, pilot_phase,
        pilot_lock, pilot_error
      - clk_core
-     - output 500 ps
+     - output 417 ps
+   * - scan_out
+     - clk_core
+     - output 620 ps
    * - desc_*
      - clk_half
-     - output 1.5 ns
+     - output 1.486 ns
    * - every port
      - scan_clk
      - input and output 3.5 ns in shift
 
 The descriptor outputs leave clk_half registers, and the top keeps most of the
-2.0 ns cycle for the wire to the tracker and the order logic, which takes the
+1.666 ns cycle for the wire to the tracker and the order logic, which takes the
 latest lane's claim in the same cycle. The configuration inputs are
 quasi-static copies of the clk_qtr shadows and are timed against clk_core,
 the faster clock. In shift mode the top's 3.0 ns grows by 0.5 ns for the wire

@@ -297,15 +297,16 @@ Lane partition
 Elastic FIFO
 ------------
 
-The FIFO has ``EF_DEPTH`` entries of 128 bits in flops (default 8, legal 4 to
-12). The valid and fault bits are not stored. A word is pushed when the input
-register's valid is 1 and ``ef_flush`` is 0. A push that finds the FIFO full
-(``EF_DEPTH`` words before the edge, whatever the pop at that edge) drops the
-word and pulses ``ef_overflow``. A pop is made at an edge at which ``ef_pop`` is
-1 and ``ef_flush`` is 0. A pop from an empty FIFO pulses ``ef_underrun`` and
-takes nothing. A word pushed at edge 2 can first be popped at edge 3, because
-the FIFO has no bypass. ``ef_flush`` empties the FIFO, the held word, the
-shifter register and the push counter at the next edge.
+The FIFO has ``EF_DEPTH`` entries of 128 bits in flops (12, the default of
+``fau_lane``, legal 4 to 12). The valid and fault bits are not stored. A word
+is pushed when the input register's valid is 1 and ``ef_flush`` is 0. A push
+that finds the FIFO full (``EF_DEPTH`` words before the edge, whatever the pop
+at that edge) drops the word and pulses ``ef_overflow``. A pop is made at an
+edge at which ``ef_pop`` is 1 and ``ef_flush`` is 0. A pop from an empty FIFO
+pulses ``ef_underrun`` and takes nothing. A word pushed at edge 2 can first be
+popped at edge 3, because the FIFO has no bypass. ``ef_flush`` empties the
+FIFO, the held word, the shifter register and the push counter at the next
+edge.
 
 A lane at the pattern's latest copy writes a word at edge 2 and pops it at edge
 3, so it holds one word at each pop. A lane one cycle ahead writes it at edge 1
@@ -349,9 +350,11 @@ previous word, and raises its new flag for exactly two core cycles, so that
 exactly one clk_half edge sees it.
 
 The push index is a 14-bit count of the words pushed since the last flush, the
-first word after a flush being index 0. When a match follows another within two
-cycles, the later one wins. Two real markers are 64 words apart. When one word
-matches at several offsets, the lowest offset wins.
+first word after a flush being index 0. A match that loads the token register
+at the core edge after another's replaces that token before it is shown, so the
+earlier token is neither reported nor counted. Matches further apart are each
+reported, and two real markers are 64 words apart. When one word matches at
+several offsets, the lowest offset wins.
 
 Descriptor check
 ----------------
@@ -382,12 +385,20 @@ whenever a symbol of that phase is seen and not left out::
 From zero, a true pilot phase rises to 128 and stays there, so 8 bits hold the
 score without saturation. ``pilot_phase`` moves to phase p when p's updated
 score is strictly greater than the tracked phase's score, and ties keep the
-tracked phase. ``pilot_lock`` is 1 while the tracked score is at least the
-threshold (default 96). From zero the score reaches 97 after 10 pilots (80
-words), and a locked phase that misses 3 pilots in a row falls to 86 and
-unlocks. ``pilot_error`` pulses when ``pilot_lock`` is 1 and a symbol at the
-tracked phase that is not left out differs from the pilot symbol. Reset and
-flush clear the scores, the phase and the lock.
+tracked phase. When several phases of one word exceed it, the highest updated
+score wins, and among equal scores the lowest symbol. ``pilot_lock`` is 1 while
+the tracked score is at least the threshold (default 96). From zero the score
+reaches 97 after 10 pilots (80 words), and a locked phase that misses 3 pilots
+in a row falls to 86 and unlocks. ``pilot_error`` pulses when a symbol at the
+tracked phase that is not left out differs from the pilot symbol and
+``pilot_lock`` was 1 before the word was scored, so the miss that unlocks the
+phase is counted as well. Reset and flush clear the scores, the phase and the
+lock.
+
+A word is scored once the next valid word is captured. With continuous valid,
+a word captured at edge 1 shows in ``pilot_phase`` and ``pilot_error`` at edge
+5 and in ``pilot_lock`` at edge 6. A change of the threshold reaches
+``pilot_lock`` at the next edge.
 
 Top
 ===
@@ -425,8 +436,8 @@ A lane becomes absent, and is flushed, when its input register shows
 underrun, or when its view differs from the schedule in a cycle while it is
 present. A view that differs is acted on one cycle later, which keeps the
 majority out of the presence logic's path. The lane's words of that cycle are
-unused. A lane is made present again when its fault is clear, it is enabled,
-and its view has equalled the schedule in each of the last 16 cycles.
+unused. A lane is made present again once, in each of the last 16 cycles, its
+fault was clear, it was enabled and its view had equalled the schedule.
 
 Each partition has its own ``ef_pop`` register. All eight carry the schedule,
 except just after a readmission. The common pop of the first cycle after the
@@ -509,11 +520,12 @@ between lanes by their skew.
      - HUNT
      - no lock loss counted
 
-An expected position has passed when the common write count is 8 words beyond
-it. A dropped token counts as a missing one. In HUNT and VERIFY the lane's
-shifter offset follows its latest good token, and in LOCKED it stays at the
-locked offset. The offsets go to the partitions' ``offset_value`` inputs
-through a clk_core stage.
+An expected position has passed when the window's next write count is 8 words
+beyond it. That is the 14-bit count of the next SRAM write, which runs one word
+ahead of the SRAM write address in a cycle with a pop. A dropped token counts
+as a missing one. In HUNT and VERIFY the lane's shifter offset follows its
+latest good token, and in LOCKED it stays at the locked offset. The offsets go
+to the partitions' ``offset_value`` inputs through a clk_core stage.
 
 Among the locked lanes the tracker takes one as the reference. For each
 locked lane c it counts the locked lanes i, c included, with
@@ -535,18 +547,40 @@ is the number of lanes whose blocks arrive no later than its own, so the
 reference is the latest locked lane and no lane is refused. Release 1.0 took the latest locked lane as the
 reference in every case (Lanes beyond the window).
 
-A lane takes no part in the decision for the block of its first good
-token after HUNT, because the first words of that block were shifted before
-the token's offset reached its shifter. It joins at the next decision. The lane order changes only at a frame start of the latest aligned
-lane, and the skews only as described below. That is its block whose token is
-``TYPE_FRAME``, or, when that token was dropped, the block whose sequence
-number the other aligned lanes' ``TYPE_FRAME`` tokens carry. The decision is
-taken when the reference's token arrives, or, when it was dropped, when its
-expected marker position has been written.
+For every block of the reference the tracker decides whether it starts a frame.
+The reference here is the lane that was chosen as the reference when the
+switch to it was armed. When the reference is locked and has a good token for
+the block, that token decides, whatever the other lanes carry.
+``TYPE_FRAME`` makes the block a frame start and ``TYPE_BLOCK`` makes it none.
+Only when the reference's token is missing or dropped do the other aligned
+lanes decide, and the block is then a frame start when their ``TYPE_FRAME``
+tokens carry its sequence number. A lost reference stays in force until the
+switch described below, and its frame starts are decided meanwhile from the
+other aligned lanes' ``TYPE_FRAME`` tokens, as for a dropped token.
+
+The decision is taken at the clk_half edge after the first one that sees the
+window's next write count at or beyond the block's position, whether or not a
+token has arrived. That is the edge that takes the block's token from a lane at
+the pattern's latest copy, so lanes at the reference's origin whose tokens
+reach the tracker a core cycle after the reference's take part in its
+decision.
+
+A lane takes no part in the decision for the block of its first good token
+after HUNT, because the first words of that block were shifted before the
+token's offset reached its shifter, nor in the decision for any earlier block.
+With ``lock_count`` 1, a lane whose blocks arrive more than 64 words before the
+reference's can lock before the reference's previous block is decided. The lane
+joins at the first decision on a later block.
+
+A lane that leaves LOCKED or becomes absent loses its order entry at once. The
+other entries of the lane order change only at a frame start, and the skews
+only as described below.
 
 At a frame start the tracker gathers the ``TYPE_FRAME`` tokens of the aligned
-lanes for that block. A lane whose token is missing, dropped or of the other
-type has no claim. The order is known, and loads as a whole, in two cases:
+lanes for that block. Only these tokens are claims, also at a frame start of
+the old reference one word before a switch (below), and a lane whose token is
+missing, dropped or of the other type has no claim. The order is known, and
+loads as a whole, in two cases:
 
 * every aligned lane has a claim and the claims are distinct, or
 * all eight lanes are aligned, exactly one has no claim and the other seven
@@ -556,7 +590,9 @@ type has no claim. The order is known, and loads as a whole, in two cases:
 In every other case (two claims collide, more than one lane has no claim, or
 one has none with fewer than eight aligned) the previous order is kept and
 ``fec_aligned`` stays low until a frame start gives a known order. After reset
-the order is empty.
+the order is empty. When no aligned lane has a good token for a block of the
+reference, ``fec_aligned`` falls with that block's first word and the order is
+kept.
 
 When the reference changes, because it is lost, a later lane is regained or
 another group of lanes becomes the larger, all skews move together at the new
@@ -571,22 +607,36 @@ is skipped. The count owed is capped at 127, the largest read delay. A move to
 another group of lanes can be later by more than 127 words, and the words
 repeated beyond the 127th then go out with ``fec_valid`` high, while
 ``fec_aligned`` is low. ``fec_aligned`` is low from the change until a frame
-start, after the switch, whose order is known. Lanes that are not in the order
-follow their skews at once.
+start with a known order that is decided at or after the last switch, which
+can be the switch's own block start. Lanes that are not in the order follow
+their skews at once while no switch is armed or called for.
 
 A switch is armed when the reference that the lanes give differs from the one
-in force and its next block start lies at least 4 words ahead of the next
-write. Once armed, it fires at that block start with the lanes, skews and
-order that it took when armed, even when the lanes change again before it
-fires. A change after the arming is handled by a further switch after it, so
-two lock changes a few words apart can give two switches, the second moving
-back.
+in force, no switch is armed, and the new reference's next block start lies at
+least 4 words ahead of the window's next write count. The reference that the
+lanes give reflects a lane's lock change three clk_half cycles after it. A
+switch that the change calls for is therefore armed at the fourth clk_half edge
+after the edge at which the lane's lock state changes, or at the first later
+edge at which no switch is armed and that block start lies 4 words ahead. Once
+armed, it fires at that block start with the lanes, skews and order that it
+took when armed, even when the lanes change again before it fires. A change
+after the arming is handled by a further switch, armed after the armed one
+fires, to the reference that the lanes give at that moment. Two lock changes a
+few words apart can therefore give two switches, the first to an intermediate
+reference or the second moving back.
 
-A frame start of the old reference can fall one word before the new
-reference's block start, so that both come due on one clk_half edge. The frame
-start then keeps its own decision beside the switch's: its order loads with
-its first word as above, and ``fec_aligned`` stays low, as the switch holds
-it.
+Which lanes take part in a frame-start decision is free while a switch is
+armed or called for, and within three clk_half cycles after a lane's lock
+change. A lane that locks while a switch is armed joins at the first decision
+made after that switch fires while no switch is armed or called for.
+
+A block start of the old reference can fall one word before the new
+reference's block start, so that both come due on one clk_half edge. That block
+is decided among the lanes of the order in force, not among the aligned lanes
+(none after reset, and then nothing is marked). Whether it starts a frame
+follows the old reference's own token, or, without a good one, those lanes'
+``TYPE_FRAME`` tokens, and a known order loads with its first word. This is
+harmless, because the switch holds ``fec_aligned`` low.
 
 Crossbar and outputs
 --------------------
@@ -595,8 +645,9 @@ Logical lane k of ``fec_data`` is loaded from the read-data register of the lane
 whose order entry is k, and is zero when no lane has that entry or the lane is
 absent. ``fec_valid`` is the read valid, delayed to the output, and low for
 repeated words. ``fec_block_start`` marks the first word of a block of the
-latest aligned lane and ``fec_frame_start`` the first word of its
-``TYPE_FRAME`` blocks. Both are 0 while no lane is aligned. ``fec_aligned`` is
+latest aligned lane and ``fec_frame_start`` the first word of each of its
+blocks that the tracker decides to start a frame (Lock and block tracker).
+Both are 0 while no lane has an entry in the lane order. ``fec_aligned`` is
 1 when all eight lanes are present, locked and aligned, the order is known, and
 the configuration has been in force since a frame start. Every ``fec_*``
 output comes straight from an east output register.
@@ -617,9 +668,10 @@ A refused lane stays present and locked, and no counter counts the refusal.
 Bit 7 of its LANE_INFO register is 1 while it is locked and refused, and its
 read delay field shows 2, the delay at which it is read. The bit is kept in
 the reorder window beside the read skews and changes on the same core edge
-as the lane's read delay. It rises at the switch that refuses the lane, or,
-while no switch is armed, three clk_half cycles after the lane locks at an
-origin that the reference in force refuses. It falls within a clk_half cycle
+as the lane's read delay. It rises at the switch that refuses the lane, or
+three clk_half cycles after the lane locks at an origin that the reference in
+force refuses, but only if no switch is armed or called for then. Otherwise
+the switch sets or clears it when it fires. It falls within a clk_half cycle
 after the lane leaves LOCKED, or at a switch to a reference that aligns it. It takes no part in
 the decisions at the reference's frame starts while no further switch waits,
 so the first of them with a known order removes its order entry. While it
@@ -650,7 +702,7 @@ the order at the next frame start with a known order. A lane that relocks with
 blocks arriving after the reference's, and has at least the reference's count,
 becomes the reference through a switch, which refuses the lanes of the group
 whose blocks arrive more than 125 words before the new reference's. ``fec_aligned`` rises at the first frame start with all eight
-lanes aligned and a known order that is decided after the last switch.
+lanes aligned and a known order that is decided at or after the last switch.
 Software sees a refused lane in STATUS as locked and, once its entry is gone,
 not aligned, and in LANE_INFO by its bit 7.
 
@@ -673,9 +725,9 @@ snapshot, which copies the status and the counters into snapshot registers and
 clears the counters in one clk_qtr edge. Transfer and snapshot each use a
 four-phase request and acknowledge handshake through ``fau_sync``. The hclk side
 raises a request only while its synchronized acknowledge is low. During a
-transfer the clk_qtr side reads the hclk registers directly, which the handshake
-holds stable, and outside a snapshot the hclk side reads the snapshot registers
-in the same way.
+transfer the clk_qtr side reads the hclk side's transfer register directly,
+which only a transfer start loads, and outside a snapshot the hclk side reads
+the snapshot registers in the same way.
 
 Counter events are captured in the clk_core and clk_half domains and held
 there until clk_qtr has taken them. Whether the core domain is in reset reaches
@@ -819,17 +871,20 @@ The acknowledge's return through the hclk synchronizer needs no reset time,
 because a new request waits until the synchronized acknowledge is low.
 
 A reset of the core domain alone returns every clk_core, clk_half and clk_qtr
-register to reset. The lanes are absent and unlocked, the FIFOs flushed, the
-statistics zero and the shadows at their reset values. The hclk registers keep
-their values, and the transfer that the hclk side starts after the core leaves
-reset gives the shadows the hclk configuration again. While the core domain is
-in reset, AHB accesses that need it end with an ERROR response.
+register to reset, except the snapshot registers, which are cleared at the
+clk_qtr edge that ends it (interface specification, Register map). The lanes
+are absent and unlocked, the FIFOs flushed, the statistics zero and the shadows
+at their reset values. The hclk registers keep their values, and the transfer
+that the hclk side starts after the core leaves reset gives the shadows the
+hclk configuration again. While the core domain is in reset, AHB accesses that
+need it end with an ERROR response.
 
-A reset of the hclk domain alone returns the hclk registers to their reset
-values, and the clk_qtr side of both handshakes returns to idle. The core keeps
-running on its shadows, and no transfer is made until software requests one.
-When both resets are asserted together, the transfer after the core leaves
-reset gives the shadows the configuration registers' reset values.
+A reset of the hclk domain alone returns the configuration registers and the
+AHB-Lite slave to their reset values, and the clk_qtr side of both handshakes
+returns to idle. The core keeps running on its shadows, and no transfer is made
+until software requests one. When both resets are asserted together, the
+transfer after the core leaves reset gives the shadows the configuration
+registers' reset values.
 
 Modes
 -----
@@ -974,7 +1029,10 @@ with the top's testbench at ``dut.u_lane0``.
 =============
 
 Release 2.0 is a faster grade of the block for the same chip. It has the
-function of release 1.1 at both levels and runs clk_core at 1.2 GHz. It is a
+function of release 1.1 at both levels, with the corrections that this
+specification and the interface specification state for the marker search,
+the tracker's frame-start decision and the register crossings, and runs
+clk_core at 1.2 GHz. It is a
 drop-in for release 1.1: the top's ports, pin shapes, pin order and outline
 and the partition's outline are unchanged. Every target of Levels and targets
 holds as it stands, and so do the chip's port budgets (450 ps at the lane
@@ -1217,9 +1275,9 @@ in SLVT. Two more classes meet only with SLVT: the window's read address
 the partitions' ``ef_push`` through the majority to the pop register (edge 2),
 which cannot take a stage. These figures keep 1.1's logic structure, mapped
 for 1.0 ns. Synthesized again at 0.833 ns, the grade's own netlist meets every
-class with the RTL of release 1.1 unchanged, so the grade has no RTL patch.
-The three classes read +146.9, +25.8 and +25.9 ps at SS in the grade's first
-layout (grade_layout_1).
+class with the logic structure of release 1.1, so no path of the grade needs
+a change of its RTL. The three classes read +146.9, +25.8 and +25.9 ps at SS
+in the grade's first layout (grade_layout_1).
 
 The crossbar band stays where it is. Its read data reach the east output
 registers with 210.7 ps to spare once in LVT, although its wires cause 68% of
