@@ -306,6 +306,9 @@ TOP_ECO_HOLD_MARGIN := 20
 # setup slack that it aims for, against the few ps by which sign-off's
 # extraction differs from the layout's
 TOP_ECO_SETUP_MARGIN := 10
+# flavour of the top's buffers ahead of lane inputs that still miss setup
+# after the repair, empty for none
+TOP_ECO_INPUT_FLAVOUR ?=
 TOP_FLOW_ARGS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) LANE_VIEWS=$(LANE_VIEWS)
 
 TOP_CLOCK_SETTINGS ?= flow/fau_top/clock.mk
@@ -317,7 +320,7 @@ TOP_ROUTE_KEY := $(call key,$(TOP_ROUTE_SETTINGS),$(TOP_GRT_KEY))
 # rounds of the script, 1 or 2: the second reads the first's database and
 # repairs what the cell moves of the first left (RSZ-0064)
 TOP_ECO_ROUNDS ?= 1
-TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN)$(filter-out 1,$(TOP_ECO_ROUNDS)))
+TOP_ECO_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN)$(filter-out 1,$(TOP_ECO_ROUNDS))$(TOP_ECO_INPUT_FLAVOUR))
 TOP_FINAL_KEY := $(call key,$(TOP_FLOW_SCRIPTS)/final_rc.tcl,$(TOP_ECO_KEY))
 # the partition's GDS enters the key by its stage key, as its views enter the
 # synthesis key
@@ -385,13 +388,15 @@ TOP_ECO := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fau_top/eco
 TOP_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
-# one round of the script: $(1) database, $(2) folder
+# one round of the script: $(1) database, $(2) folder, $(3) settings of the
+# last round
+TOP_ECO_LAST = $(if $(TOP_ECO_INPUT_FLAVOUR),ECO_INPUT_FLAVOUR=$(TOP_ECO_INPUT_FLAVOUR))
 define top_eco_round
 	ECO_DB=$(1) ECO_OUT=$(abspath $(2)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  ECO_FUNC_SDC=$(TOP_ECO)/func.sdc ECO_SHIFT_SDC=$(TOP_ECO)/shift.sdc \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_FILL_CELLS="$(TOP_FILL_CELLS)" LANE_VIEWS=$(LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(2)/eco.log)
+	  $(3) $(call route_script,$(TOP_FLOW_SCRIPTS)/eco.tcl,$(2)/eco.log)
 	grep '^eco:\|^clock match:' $(2)/eco.log
 	$(call route_violations,$(2)/eco.log)
 endef
@@ -402,9 +407,9 @@ $(TOP)/eco.$(TOP_ECO_KEY): $(TOP)/route.$(TOP_ROUTE_KEY)
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
 	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(mode))) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(TOP_ECO)/$(mode).sdc;)
-	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,$(TOP_ECO))
+	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,$(TOP_ECO),$(if $(filter 2,$(TOP_ECO_ROUNDS)),,$(TOP_ECO_LAST)))
 	$(if $(filter 2,$(TOP_ECO_ROUNDS)),mkdir -p $(TOP_ECO)/round2)
-	$(if $(filter 2,$(TOP_ECO_ROUNDS)),$(call top_eco_round,$(TOP_ECO)/6_1_fill.odb,$(TOP_ECO)/round2))
+	$(if $(filter 2,$(TOP_ECO_ROUNDS)),$(call top_eco_round,$(TOP_ECO)/6_1_fill.odb,$(TOP_ECO)/round2,$(TOP_ECO_LAST)))
 	cp $(TOP_ECO)/$(if $(filter 2,$(TOP_ECO_ROUNDS)),round2/)6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
@@ -936,7 +941,8 @@ GRADE_ARGS = BUILD=$(GRADE) LANE_SYNTH_VTS="LVT SLVT" \
   TOP_SIGNOFF_CONFIG=signoff/fau_top_1200.toml TOP_IMAGE=doc/images/fau_top_1200_placed.png \
   TOP_ROUTED_IMAGE=doc/images/fau_top_1200_routed.png \
   RESET_CHECK_DESIGN=$(GRADE_SRC)/design_1200.json RESET_CHECK_BENCH=$(GRADE_SRC)/tb/fau_reset_check_tb.sv \
-  RESET_CHECK_REGISTERS=$(GRADE_SRC)/rtl/fau_ahb_regs.sv TOP_LIMITS=signoff/fau_top_1200.limits.toml TOP_ECO_ROUNDS=2
+  RESET_CHECK_REGISTERS=$(GRADE_SRC)/rtl/fau_ahb_regs.sv TOP_LIMITS=signoff/fau_top_1200.limits.toml TOP_ECO_ROUNDS=2 \
+  TOP_ECO_INPUT_FLAVOUR=L
 
 grade-%: grade-sources
 	$(MAKE) --no-print-directory $* $(GRADE_ARGS)

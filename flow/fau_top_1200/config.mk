@@ -47,6 +47,8 @@ export PLACE_DENSITY = 0.55
 # contracted, so only the second pass is kept
 export GPL_KEEP_OVERFLOW = 0.2
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/bands.tcl
+# the control registers' logic joins them in their band at the north edge
+export PLAN_NORTH_CONES = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 
 

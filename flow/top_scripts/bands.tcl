@@ -209,11 +209,38 @@ puts [format "bands: control holds %d cells in %.1f um" $count [expr {2 * $half_
 set group [make_region north {}]
 set count [fill_group $group {^u_control\.(.*)}]
 incr count [fill_group $group {^u_clock_reset\.(u_hclk_reset_sync.*)}]
+
 set north_right [expr {$core_right - $column - $plan_row_halo}]
 set depth [plan_snap_up [expr {[group_area $group] * $plan_logic_factor / $::env(PLACE_DENSITY) / ($north_right - $control_left)}] $plan_row]
 set north_bottom [expr {$core_top - $depth}]
 
 odb::dbBox_create [$group getRegion] {*}[lmap value [list $control_left $north_bottom $north_right $core_top] { dbu $value }]
+
+# The band is sized for its registers, with room for their logic. Without
+# that logic in the group, the registers gather at the band's lower edge and
+# their counters and read multiplexer pile up under it, so that every wire
+# between them crosses that edge.
+if {[info exists ::env(PLAN_NORTH_CONES)]} {
+  set north_data {}
+  foreach inst [$group getInsts] {
+    set cell [get_cells [$inst getName]]
+    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend north_data {*}[get_pins -of_objects $cell -filter "direction == input && name == D"]
+    }
+  }
+  foreach cell [get_fanin -to $north_data -only_cells -flat] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      continue
+    }
+    $group addInst $inst
+    incr count
+  }
+}
+
 puts [format "bands: north holds %d cells in %.1f um" $count $depth]
 
 # south band: test muxes, root gates, dividers and reset synchronizers at the

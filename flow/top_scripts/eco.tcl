@@ -101,4 +101,52 @@ global_connect
 
 extract after
 summary after
+
+# the last setup misses at the partitions' lane inputs, whose hold cells for
+# shift mode leave little room: the top's buffers and delay cells between the
+# port and each such pin in the faster flavour ECO_INPUT_FLAVOUR, same size
+# and place, so that no wire changes, from the pin back as long as setup
+# misses the margin and hold keeps half its margin
+proc faster_cell {cell flavour} {
+  if {![regexp {^((BUF|HB)\w+)_ASAP7_75t_R$} [get_property $cell ref_name] -> base]} {
+    return ""
+  }
+  set target [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour]
+  if {![llength $target] || [catch {replace_cell $cell [lindex $target 0]}]} {
+    return ""
+  }
+  return */${base}_ASAP7_75t_R
+}
+
+if {[info exists ::env(ECO_INPUT_FLAVOUR)]} {
+  set swapped 0
+  set kept_hold [expr {$::env(ECO_HOLD_MARGIN) / 2.0}]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fau_lane" *] -filter "direction == input"] {
+    if {![string match lane_* [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    set next $pin
+    while {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
+      set drivers [get_pins -of_objects [get_nets -of_objects $next] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $drivers]
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set old [faster_cell $cell $::env(ECO_INPUT_FLAVOUR)]
+      if {$old ne "" && [get_property $pin slack_min] < $kept_hold} {
+        replace_cell $cell [lindex [get_lib_cells $old] 0]
+      } elseif {$old ne ""} {
+        incr swapped
+      }
+      set next $inputs
+    }
+  }
+  puts "eco: $swapped cells ahead of partition lane inputs in flavour $::env(ECO_INPUT_FLAVOUR)"
+  summary swapped
+}
+
 write_db $::env(ECO_OUT)/6_1_fill.odb
