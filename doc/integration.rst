@@ -19,7 +19,8 @@ Release 2.0
 ===========
 
 Release 2.0 has the function of release 1.1, that is the RTL of release 1.0
-with the ECO patch of release 1.1, unchanged, and runs clk_core at 0.833 ns.
+with the ECO patch of release 1.1, with the five errata of those releases
+corrected (Errata), and runs clk_core at 0.833 ns.
 Both levels were synthesized and laid out again for that clock, with LVT as
 the base flavour and SLVT on the worst paths (specification, 1.2 GHz grade).
 
@@ -51,6 +52,13 @@ For the chip the grade differs from release 1.1 in the following:
   1.1.
 * The scan chains were stitched again and have other lengths, so test
   patterns of release 1.1 do not apply (Scan).
+* The corrections change what software sees in three places. ``hresetn``
+  during a transfer leaves the shadows with the old or the new set, whole.
+  A read of a snapshot register in the first hclk cycles of a core reset
+  returns its whole old value, and the snapshot registers read 0 from the
+  end of a core reset until the first snapshot. A lane's token of the other
+  type at a frame start leaves ``fec_aligned`` low until the next frame
+  start with a known order (interface specification, Requests that meet).
 
 The hand-off's timing reports now read the hand-off set's own constraints,
 which the chip reads too. Those of release 1.1 sourced the build's
@@ -73,17 +81,56 @@ changes that release 1.1 reported against release 1.0:
 Errata
 ======
 
-None. The bench failures of releases 1.0 and 1.1 at seeds outside the list
+Releases 1.0 and 1.1 have the five faults below, which release 2.0 corrects
+(specification, 1.2 GHz grade). Each input is legal by the interface
+specification. Each case named is a run of release 2.0's bench that fails on
+the RTL of release 1.1 and passes on that of release 2.0 (run record
+grade_rtl_1).
+
+.. list-table:: Errata of releases 1.0 and 1.1
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - Input
+     - Outcome in releases 1.0 and 1.1
+     - Case
+   * - two sync matches in one lane whose tokens load at consecutive core
+       edges (a payload that holds the sync word)
+     - in one of the two clk_half phases the earlier token is reported as
+       well (``desc_valid`` or ``desc_drop``, counted in DESC_DROP)
+     - ``sync_pairs``
+   * - a good ``TYPE_FRAME`` token on a lane other than the reference in mid
+       frame (two bit errors in T[3] and T[7] pass both checks)
+     - ``fec_frame_start`` with ``fec_aligned`` 1 on a block that starts no
+       frame
+     - ``token_types``
+   * - tokens of the other type at a frame start (``TYPE_BLOCK`` on two
+       lanes, or ``TYPE_FRAME`` on the reference in mid frame)
+     - the order is taken as known from them and ``fec_aligned`` stays 1
+     - ``token_types``
+   * - LOCK_CFG lock_count 1, and a lane 70 to 125 words ahead of the
+       reference whose first token after HUNT is for the block after a frame
+       start
+     - the lane takes the remaining logical lane at that frame start, and
+       ``fec_aligned`` rises while that lane's block is shifted with its old
+       offset
+     - ``early_token``
+   * - ``hresetn`` during a transfer once the request has crossed, or a read
+       of a snapshot register in the first 3 hclk cycles of a core reset
+     - the shadows load the configuration registers' reset values (a bitwise
+       mixture in silicon), or the read returns 0 or a mixture of old bits
+       and 0 with an OKAY response
+     - ``crossings``
+
+The bench failures of releases 1.0 and 1.1 at seeds outside the list
 (``resets`` at seed 104, ``refused_bit`` at seeds 23, 27 and 32) and the
-failure of the listed ``refused_bit`` run at 0.833 ns were traced to the
-signal and cycle. Each was a fault of the bench: a check that expected what
-no section of the specification asks, or a test that changed the stream
-under traffic still in flight. Control survivor 106 of release 1.1's mutant
-draw (``event_tokenless`` left out of the core reset) cannot be seen at any
+failure of the listed ``refused_bit`` run at 0.833 ns were faults of the
+bench: a check that expected what no section of the specification asks, or a
+test that changed the stream under traffic still in flight (run record
+bench_seeds_1). Control survivor 106 of release 1.1's mutant draw
+(``event_tokenless`` left out of the core reset) cannot be seen at any
 output, because the crossbar reads that flop only after an event has written
-it again. The grade's bench carries the corrected checks and the new cases
-(run record bench_seeds_1). The benches of releases 1.0 and 1.1 stay as
-released.
+it again. The benches of releases 1.0 and 1.1 stay as released.
 
 Earlier releases
 ================
