@@ -96,7 +96,17 @@ the same way in the four-state simulator too; the chained form was run in
 Verilator only.
 
 The sign-off command's function checks on the grade's sources with this
-bench are in run record grade_signoff_3.
+bench (``--only lock,design,bench,coverage,mutants``, development build)::
+
+    fau_lane_1200  bench 16 of 16, coverage passes, mutants 90.0% (control 95%)
+    fau_top_1200   bench 17 of 17, coverage passes, mutants 100% (control 100%)
+
+The partition's survivors are 8 (the FIFO's ``head_valid`` stuck at 1), 9
+(the pilot correlator's ``word_valid`` stuck at 1 in its compare select), 25
+(the shifter's held word not flushed) and control 98 (``desc_count`` loaded
+while ``desc_valid`` is low). Survivors 8, 25 and 98 were met in earlier
+draws; 9 is new in this draw, which follows the changed marker search, and
+has no test. The whole sign-off runs are in run record signoff_4.
 
 Not covered
 -----------
