@@ -13,6 +13,21 @@ fau_lane,setup_slack_ns,0.040705
 fau_lane,synth_cells,6893
 fau_lane,timed_endpoints,18998
 fau_lane,wire_length_um,55175.2
+fau_lane_1200,bench_latency_cycles,11
+fau_lane_1200,bench_period_ps,833
+fau_lane_1200,bench_symbols_per_cycle,64
+fau_lane_1200,cell_area_um2,1737.72
+fau_lane_1200,core_area_um2,2638.98
+fau_lane_1200,die_area_um2,2774.87
+fau_lane_1200,excepted_endpoints,0
+fau_lane_1200,exceptions,0
+fau_lane_1200,hold_slack_ns,0.013866
+fau_lane_1200,period_ns,0.833
+fau_lane_1200,power_mw,5.77694
+fau_lane_1200,setup_slack_ns,0.022306
+fau_lane_1200,synth_cells,6776
+fau_lane_1200,timed_endpoints,18998
+fau_lane_1200,wire_length_um,54857.8
 fau_top,bench_latency_cycles,11
 fau_top,bench_symbols_per_cycle,64
 fau_top,cell_area_um2,5025.94
@@ -28,6 +43,22 @@ fau_top,setup_slack_ns,0.085046
 fau_top,synth_cells,25352
 fau_top,timed_endpoints,32473
 fau_top,wire_length_um,621743
+fau_top_1200,bench_latency_cycles,11
+fau_top_1200,bench_period_ps,833
+fau_top_1200,bench_symbols_per_cycle,64
+fau_top_1200,cell_area_um2,5393.58
+fau_top_1200,core_area_um2,69417.1
+fau_top_1200,die_area_um2,70567.2
+fau_top_1200,excepted_endpoints,160
+fau_top_1200,exceptions,17
+fau_top_1200,hold_slack_ns,0.012606
+fau_top_1200,max_delays_ns,13.333
+fau_top_1200,period_ns,0.833
+fau_top_1200,power_mw,213.636
+fau_top_1200,setup_slack_ns,0.002552
+fau_top_1200,synth_cells,27497
+fau_top_1200,timed_endpoints,32958
+fau_top_1200,wire_length_um,669621
 fau_top_eco,bench_latency_cycles,11
 fau_top_eco,bench_symbols_per_cycle,64
 fau_top_eco,cell_area_um2,5306.48
