@@ -10,10 +10,11 @@ are placed and routed inside it, so the chip sees only the pins of
 interface specification.
 
 This manual describes release 2.0, the 1.2 GHz grade. Every table of figures
-names its run in the title. Run grade_signoff_1 is the sign-off of both
-levels of the grade with the project's own checks on their layouts, and
-grade_handoff_1 the reports of the grade's hand-off set. Figures of release
-1.1 come from run signoff_3 and the hand-off set built from it.
+names its run in the title. Run signoff_4 is the sign-off of both levels of
+the grade with the project's own checks on their layouts, and release_3 the
+release runs. Run grade_handoff_2 gives the reports of the grade's hand-off
+set. Figures of release 1.1 come from run signoff_3 and the hand-off set
+built from it.
 
 Release 2.0
 ===========
@@ -37,11 +38,11 @@ For the chip the grade differs from release 1.1 in the following:
   (10 ns) are unchanged (Clocks).
 * ``rst_n`` must stay low for at least 19 clk_core cycles (15.8 ns), against
   16 cycles in release 1.1. The ``hresetn`` minimum is unchanged (Resets).
-* At the workload each partition takes 5.6 mW against 4.9 mW, and the
-  top's own cells 23.2 mW against 19.5 mW, and the block 212.1 mW against
-  179.3 mW. The
-  static IR drop is 1.26% on VDD and 1.40% on VSS at the top, against 1.14%
-  and 1.10%, and 0.44% in the partition, against 0.28% (Power).
+* At the workload each partition takes 5.8 mW against 4.9 mW, and the
+  top's own cells 23.1 mW against 19.5 mW, and the block 213.6 mW against
+  179.3 mW. The static IR drop is 1.37% on VDD and 1.47% on VSS at the top,
+  against 1.14% and 1.10%, and 0.31% on VDD and 0.32% on VSS in the
+  partition, against 0.28% (Power).
 * The port budgets are unchanged apart from the bound on ``rst_n``, now
   0.833 ns. The clk_core interfaces keep 4.9 ps (lane inputs) to 58.8 ps
   (fec outputs) of setup at SS, against 110.1 ps to 199.9 ps in release
@@ -216,7 +217,7 @@ configuration and the scan pins are in the north band, and the clock root
 and the dividers in the south band. Outline, pins and the places of the
 partitions and memories are those of releases 1.0 and 1.1.
 
-.. list-table:: Outline (grade_signoff_1)
+.. list-table:: Outline (signoff_4)
    :header-rows: 1
    :widths: 40 60
 
@@ -239,7 +240,7 @@ Every signal pin is a shape at the die edge, 0.192 um deep and 0.024 um wide,
 on the layer of that edge. Pins of one group are 0.192 um apart, which is
 four routing tracks.
 
-.. list-table:: Pin edges (grade_signoff_1)
+.. list-table:: Pin edges (signoff_4)
    :header-rows: 1
    :widths: 12 8 10 70
 
@@ -288,7 +289,7 @@ strip. ``fec_data[128k+b]`` leaves the east edge at the height of
 ``lane_data[128k+b]``, so logical lane k of the FEC output sits in row k
 whatever physical lane carries it.
 
-.. list-table:: Lane rows, pin centres in um (grade_signoff_1)
+.. list-table:: Lane rows, pin centres in um (signoff_4)
    :header-rows: 1
    :widths: 10 18 18 54
 
@@ -379,7 +380,7 @@ The figures below are measured across the hierarchy with the partitions read
 as netlists, from the clock pin to each register's clock pin, midway between
 the early and the late arrival.
 
-.. list-table:: Insertion delay across the hierarchy, ps (grade_signoff_1)
+.. list-table:: Insertion delay across the hierarchy, ps (signoff_4)
    :header-rows: 1
    :widths: 12 9 11 20 10 10 9 19
 
@@ -393,67 +394,67 @@ the early and the late arrival.
      - Limit (insertion, skew)
    * - clk_core
      - SS
-     - 26,097
-     - 423.8 to 477.1
-     - 457.5
+     - 26,096
+     - 439.1 to 494.7
+     - 471.8
      - 458.8
-     - 53.3
+     - 55.6
      - 600, 100
    * - clk_core
      - FF
-     - 26,097
-     - 237.8 to 282.1
-     - 262.4
+     - 26,096
+     - 246.7 to 285.2
+     - 270.6
      - 264.6
-     - 44.3
+     - 38.5
      - 600, 100
    * - clk_half
      - SS
-     - 1,388
-     - 430.9 to 467.3
-     - 450.0
+     - 1,397
+     - 454.5 to 479.4
+     - 469.4
      - 457.1
-     - 36.4
+     - 24.9
      - 700, 100
    * - clk_half
      - FF
-     - 1,388
-     - 251.2 to 278.8
-     - 264.8
+     - 1,397
+     - 262.1 to 283.7
+     - 272.2
      - 265.7
-     - 27.6
+     - 21.6
      - 700, 100
    * - clk_qtr
      - SS
      - 1,268
-     - 445.2 to 461.8
-     - 457.3
+     - 447.5 to 483.6
+     - 470.7
      - 452.0
-     - 16.5
+     - 36.0
      - 700, 100
    * - clk_qtr
      - FF
      - 1,268
-     - 240.2 to 262.4
-     - 256.6
+     - 239.8 to 270.0
+     - 258.2
      - 252.6
-     - 22.2
+     - 30.3
      - 700, 100
 
 The largest gap between a divided clock's register and a clk_core register
-that it exchanges data with is 31.7 ps for clk_half and 16.6 ps for clk_qtr
-at SS, and 26.7 ps and 28.3 ps at FF, against a limit of 100 ps.
+that it exchanges data with is 23.3 ps for clk_half and 13.8 ps for clk_qtr
+at SS, and 21.5 ps and 26.3 ps at FF, against a limit of 100 ps.
 
 The sixteen memories take clk_core from a branch of their own off the trunk,
 which the tree builder builds with their 32 clock pins as its load. Their
-clock leads that of their read-data registers by 96.5 to 106.6 ps at SS
+clock leads that of their read-data registers by 83.0 to 91.9 ps at SS
 (79.8 to 96.0 ps in releases 1.0 and 1.1), and they are not among the
 registers counted above.
 
 hclk clocks only the top's registers, and scan_clk every register in shift
 mode. The sign-off run measures their mean arrival at the top's registers.
 
-.. list-table:: Mean clock arrival at the top's registers, ps (grade_signoff_1)
+.. list-table:: Mean clock arrival at the top's registers, ps (signoff_4)
    :header-rows: 1
    :widths: 16 10 12 12 12 12 12 14
 
@@ -467,25 +468,25 @@ mode. The sign-off run measures their mean arrival at the top's registers.
      - FF, 1.1
    * - clk_core
      - func
-     - 463.4
-     - 344.3
-     - 275.8
+     - 476.4
+     - 350.7
+     - 277.9
      - 455.3
      - 336.5
      - 269.8
    * - hclk
      - func
-     - 648.1
-     - 482.8
-     - 386.6
+     - 684.9
+     - 507.3
+     - 404.2
      - 671.7
      - 499.9
      - 399.9
    * - scan_clk
      - shift
-     - 680.1
-     - 485.3
-     - 374.0
+     - 781.5
+     - 551.5
+     - 417.8
      - 713.1
      - 515.2
      - 401.2
@@ -679,11 +680,11 @@ with those, interface_trace_1, against 31.2 ps in the grade). The grade's
 figures are read with the set's own constraints throughout.
 
 Inside the block every mode and corner has positive slack. Across the
-hierarchy the worst setup slack is +7.1 ps (func, SS) and the worst hold
-slack +11.4 ps (shift, FF) in grade_signoff_1, against +38.4 ps and +13.4 ps
-in release 1.1. The sign-off run gives the top, with the
-partitions as views, +0.8 ps setup at SS (func, at ``lane_data[231]``) and
-+9.8 ps hold at FF (both modes), against +61.2 ps and +14.9 ps.
+hierarchy the worst setup slack is +3.4 ps (func, SS) and the worst hold
+slack +10.1 ps (shift, FF) in signoff_4, against +38.4 ps and +13.4 ps in
+release 1.1. The sign-off run gives the top, with the partitions as views,
++2.6 ps setup at SS (func, at ``lane_data[801]``) and +12.6 ps hold at FF
+(shift, with +16.5 ps in func), against +61.2 ps and +14.9 ps.
 
 Scan
 ====
@@ -694,7 +695,7 @@ bits 16 to 19 the top's four. The kit's scan flops have only an inverted
 output, so a chain with an odd number of flops returns the complement of the
 bits shifted in.
 
-.. list-table:: Scan chains (grade_signoff_1)
+.. list-table:: Scan chains (signoff_4)
    :header-rows: 1
    :widths: 26 26 12 12 24
 
@@ -715,30 +716,31 @@ bits shifted in.
      - as shifted in
    * - 16
      - top
-     - 1,591
+     - 1,604
      - 1,583
-     - complement
+     - as shifted in
    * - 17
      - top
-     - 1,591
+     - 1,602
      - 1,628
-     - complement
+     - as shifted in
    * - 18
      - top
-     - 1,593
+     - 1,605
      - 1,582
      - complement
    * - 19
      - top
-     - 1,591
+     - 1,604
      - 1,573
-     - complement
+     - as shifted in
 
-The chains hold 28,854 flops, as in release 1.1. The four flops of the two
-reset synchronizers have no scan twin and stay out of them. A full load
-takes 1,593 scan_clk cycles, 15.93 us at the 10 ns period. The partitions'
-chains keep their lengths, but their flops were stitched again in the new
-placement, and every top chain now returns the complement.
+The chains hold 28,903 flops, against 28,854 in release 1.1. The four flops
+of the two reset synchronizers have no scan twin and stay out of them. A
+full load takes 1,605 scan_clk cycles, 16.05 us at the 10 ns period. The
+partitions' chains keep their lengths, but their flops were stitched again
+in the new placement. Of the top's chains only bit 18 returns the
+complement.
 
 Shift mode is ``scan_mode`` at 1, which selects scan_clk in the test muxes of
 clk_core and hclk, and ``scan_en`` at 1, which opens every clock gate and
@@ -749,7 +751,7 @@ Lockup latches (``DLLx1``, open while their clock is low) stand where a chain
 passes from one clock tree to the next. Each partition has one on chain 1,
 where it passes from the clk_core tree to the clk_half tree. The top's
 chains are ordered by clock root (hclk, clk_qtr, clk_half, the muxed core
-clock and clk_core) and hold seven.
+clock and clk_core) and hold six.
 
 Power
 =====
@@ -767,7 +769,7 @@ in each partition, because the drops add. Each sign-off run takes its level's
 supply pins as ideal, the top's at the M9 straps and the partition's at its
 M6 pins, at 0.70 V.
 
-.. list-table:: Static IR drop at the workload (grade_signoff_1)
+.. list-table:: Static IR drop at the workload (signoff_4)
    :header-rows: 1
    :widths: 11 7 9 8 9 9 47
 
@@ -780,45 +782,45 @@ M6 pins, at 0.70 V.
      - Worst instance, place in um
    * - fau_top
      - VDD
-     - 1.26%
-     - 8.79
+     - 1.37%
+     - 9.61
      - 1.14%
      - 1.5%
-     - ``clkbuf_5_19__f_clk_core_east`` (128.088, 184.41)
+     - ``clkbuf_leaf_66_clk_core_east`` (127.656, 75.87)
    * - fau_top
      - VSS
-     - 1.40%
-     - 9.82
+     - 1.47%
+     - 10.26
      - 1.10%
      - 1.5%
-     - ``clkbuf_leaf_43_clk_core_east`` (127.872, 182.52)
+     - ``clkbuf_leaf_84_clk_core_east`` (127.764, 146.34)
    * - fau_lane
      - VDD
-     - 0.44%
-     - 3.07
+     - 0.31%
+     - 2.16
      - 0.28%
      - 1.0%
-     - ``clkbuf_leaf_47_clk_core`` (95.796, 18.09), in the partition
+     - ``clkbuf_leaf_1_clk_core`` (59.292, 22.41), in the partition
    * - fau_lane
      - VSS
-     - 0.44%
-     - 3.07
+     - 0.32%
+     - 2.23
      - 0.28%
      - 1.0%
-     - ``clkbuf_leaf_47_clk_core`` (95.796, 17.82), in the partition
+     - ``clkbuf_leaf_3_clk_core`` (73.764, 8.1), in the partition
 
 The top's worst points on both rails are clock buffers of the clk_core
-east tree beside the memory column. The block therefore uses at most 1.69%
-of the 2.5% on VDD and 1.84% on VSS (1.43% and 1.37% in release 1.1), and
-the chip has the remaining 0.81% on VDD and 0.66% on VSS for its grid down
+east tree beside the memory column. The block therefore uses at most 1.68%
+of the 2.5% on VDD and 1.78% on VSS (1.43% and 1.37% in release 1.1), and
+the chip has the remaining 0.82% on VDD and 0.72% on VSS for its grid down
 to the M9 straps.
 
 Each memory counts with 2.4 mW in power and IR drop beside what its Liberty
 view gives (38.4 mW for the sixteen), the 2 mW of release 1.1 scaled with the
-access rate. At the workload the Liberty view gives 6.61 mW a memory, so
+access rate. At the workload the Liberty view gives 6.62 mW a memory, so
 each counts with about 9.0 mW.
 
-.. list-table:: Power at the workload, TT, func mode (grade_signoff_1)
+.. list-table:: Power at the workload, TT, func mode (signoff_4)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -826,27 +828,26 @@ each counts with about 9.0 mW.
      - mW
      - 1.1, mW
    * - the top's own cells
-     - 23.15
+     - 23.14
      - 19.46
    * - sixteen memories, from their Liberty view
-     - 105.76
+     - 105.88
      - 88.56
    * - sixteen memories, 2.4 mW each beside it (2 mW in 1.1)
      - 38.40
      - 32.00
-   * - eight partitions at 5.598 mW each, from the partition's run
-     - 44.78
+   * - eight partitions at 5.777 mW each, from the partition's run
+     - 46.22
      - 39.27
    * - block
-     - 212.09
+     - 213.64
      - 179.28
 
-The top's first run of grade_signoff_1 came before the partition's run and
-counted the partitions with no power; the block's figure is that of the
-top's power check run again once the partition's run existed. The workload is
-the bench's ``+test=workload`` run of 6,010 ns at full throughput. Its
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+In signoff_4 the partition's run came before the top's, and the top's power
+check counts each partition with the figure of that run. The workload is the
+bench's ``+test=workload +then=sync_pairs`` run of 9,140 ns, the workload
+test at full throughput followed by the ``sync_pairs`` case. Its activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 Estimates and what is not measured
 ==================================
@@ -859,9 +860,9 @@ Estimates and what is not measured
   memory's own layout under that name, and DRC and LVS of the memory and of
   its connections are the chip's.
 * The deck checks a fifth of the die's 10 um windows in each sign-off run
-  (144 of the top's 720 windows in grade_signoff_1). A passing DRC covers that
+  (144 of the top's 720 windows in signoff_4). A passing DRC covers that
   sample. The ``gds/fau_top.gds`` of the hand-off set is the file that the
-  top's sign-off run of grade_signoff_1 checked.
+  top's sign-off run of signoff_4 checked.
 * The kit's extraction rules have one corner. The three SPEF files of a
   level carry the same resistances and capacitances, in files of their own so
   that each corner reads one.
@@ -888,25 +889,24 @@ window).
   marks the lane as refused.
 * Three changes of the reference in quick succession can bring a refused
   lane back into a frame-start decision.
-* Lane input bits carry a hold buffer at the top where hold in shift mode at
-  FF needs one: 580 of the 1,040 bits, with 591 buffers (1,039 in release
-  1.1). The input budget lets lane data change at the mean clock arrival
-  itself, and a port budget gets no credit for the derates on the clock path
-  that launch and capture share. Without its buffers the worst bit would
-  miss by 7.8 ps in shift mode at FF (hold classes of grade_signoff_1). The
-  buffers lie on the lane inputs' setup paths, the grade's tightest class,
-  which keeps +0.8 ps at SS in the top's sign-off run (``lane_data[231]``
-  into ``u_lane1``). A false path on the shift-mode hold of these pins would
-  need a proof that no register captures them in shift mode, and is not
-  taken.
-* The memories' clock leads their read-data registers by 96.5 to 106.6 ps
+* Lane input bits carry hold buffers at the top for hold in shift mode at
+  FF. Every one of the 1,040 bits has them, with 1,134 buffers in all
+  (1,039 in release 1.1). The input budget lets lane data change at the mean
+  clock arrival itself, and a port budget gets no credit for the derates on
+  the clock path that launch and capture share. Without its buffers the
+  worst bit would miss by 27.0 ps in shift mode at FF (hold classes of
+  signoff_4). The buffers lie on the lane inputs' setup paths, the grade's
+  tightest class, which keeps +2.6 ps at SS in the top's sign-off run
+  (``lane_data[801]`` into ``u_lane6``). A false path on the shift-mode hold
+  of these pins would need a proof that no register captures them in shift
+  mode, and is not taken.
+* The memories' clock leads their read-data registers by 83.0 to 91.9 ps
   at SS. At that lead neither the memory inputs nor the read data need hold
   buffers, and none stands on the memories' 2,336 input bits, but the
-  read-data hold at SS is +26.4 ps (+39.7 ps in release 1.1) and the
-  memory-input hold at FF +29.2 ps (+26.2 ps), both from the flat check of
-  grade_signoff_1. Each ps of lead gives the memory inputs about 0.6 ps of
-  hold at FF and takes 1 ps from the read data at SS, so no lead raises
-  both.
+  read-data hold at SS is +41.5 ps (+39.7 ps in release 1.1) and the
+  memory-input hold at FF +24.4 ps (+26.2 ps), both from the flat check of
+  signoff_4. Each ps of lead gives the memory inputs about 0.6 ps of hold
+  at FF and takes 1 ps from the read data at SS, so no lead raises both.
 * The top's layout turns off the router's repair of nets into and over the
   partitions against crosstalk noise, because it made the top unroutable and
   no limit asks for it. Crosstalk glitches on those nets are not repaired,

@@ -20,15 +20,16 @@ limitations. Run records are in `runs/` (one line per run in
 
 ## Status
 
-Release 2.0 is not signed off yet. Both levels are laid out at 0.833 ns
-(run record grade_layout_1) on the development build. The partition's
-sign-off run passes every check but `record`, which needs the release
-build's rows in `runs/signoff.csv` (grade_signoff_2). The top's runs pass
-every check of its layout (grade_signoff_1) and of its bench, coverage,
-mutants, gate-level runs, power and IR (grade_signoff_2); its `levels` item
-waits for the partition's PASS. No RTL fault was found, so the grade has no
-RTL patch; the bench failures of releases 1.0 and 1.1 were faults of the
-bench (run record bench_seeds_1).
+Release 2.0 is not signed off yet. The partition's release run passes
+(`signoff run --release`, run record release_3); the top's release run and
+the hand-off set of commit 40e6cee are not made yet. Its RTL is release 1.1's with the patch of
+`grade/rtl.patch`, which mends five faults that releases 1.0 and 1.1 share
+(integration manual, Errata); the grade's bench shows each of them (run
+record grade_rtl_1). Both levels were laid out again from those sources
+(run record grade_layout_2). `make signoff` from a fresh clone of commit
+03121e7 signed off the partition and failed the top only on its goals item,
+whose throughput figure the bench no longer printed (run record signoff_4);
+commit 40e6cee mends the bench.
 
 Release 1.1 is commit 24be580 (runs `signoff_3` and `release_2`), a
 functional ECO on the routed top of release 1.0 that changes the tracker's
@@ -42,47 +43,49 @@ Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
 specification (Levels and targets, 1.2 GHz grade). Figures are the sign-off
-command's from run grade_signoff_1 unless another run or an own check is
-named. Both runs were made on the development build. Its layouts were built
-from the inputs of commit 3d801b8, whose stage keys no later commit changes,
-and grade_signoff_2 ran the sources and bench of commit fd36030. Neither is a
-release run.
+command's from run signoff_4 (release build of commit 03121e7, whose layouts
+later commits do not change) unless an own check is named, which ran in the
+same build.
 
 | target | limit | measured |
 |---|---|---|
-| throughput | 64 symbols per cycle | 64 |
+| throughput | 64 symbols per cycle | 64 (bench of commit 40e6cee) |
 | latency, latest lane | at most 11 cycles in every lock state | 11 |
-| bench | every run passes at 833 ps | partition 16 of 16, top 17 of 17, 833 ps (grade_signoff_2) |
-| line and branch coverage | at least 90% | 100% / 100% at both levels (grade_signoff_2) |
-| mutants caught | at least 85% (control 70%) | partition 93.3% (95%), top 100% (100%) (grade_signoff_2) |
+| bench | every run passes at 833 ps | partition 16 of 16, top 17 of 17 |
+| line and branch coverage | at least 90% | 100% / 100% at both levels |
+| mutants caught | at least 85% (control 70%) | partition 90% (95%), top 100% (100%) |
 | outline | 5:4; at most 70,568 um2 (top), 2,775 um2 (partition) | 237.6 x 297.0 um, 70,567 um2; 98.82 x 28.08 um, 2,774.9 um2 |
-| partition cells | about 19,000 | 6,848 after synthesis, 9,126 placed |
-| top cells | about 19,000 plus hold buffers | 27,232 after synthesis, 37,901 placed, 1,184 of them hold buffers, none on memory inputs (own) |
-| partition setup / hold | 0 ps or more | +25.6 ps SS / +13.0 ps FF, both modes |
-| top setup / hold, func | 0 ps or more | +0.8 ps SS / +9.8 ps FF |
-| top setup / hold, shift | 0 ps or more | +4,446 ps SS / +9.8 ps FF |
-| flat setup / hold, func | 0 ps or more | +7.1 ps SS / +13.0 ps FF (own) |
-| flat hold, shift | 0 ps or more | +26.4 ps SS / +11.4 ps FF (own) |
-| clk_core insertion, flat | at most 600 ps | 423.8 to 477.1 ps SS, 237.8 to 282.1 ps FF (own) |
-| clk_half / clk_qtr insertion, flat | at most 700 ps | 467.3 / 461.8 ps SS (own) |
-| skew per domain, flat | at most 100 ps | clk_core 53.3 ps, clk_half 36.4 ps, clk_qtr 22.2 ps (own) |
-| divided clocks to clk_core | within 100 ps | clk_half 31.7 ps, clk_qtr 28.3 ps (own) |
-| clock pin slew, TT | at most 60 ps | partition 30.0 ps, top 40.1 ps |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.44%; top 1.26% VDD, 1.40% VSS |
-| power at the workload, TT | none | 212.3 mW with 2.4 mW assumed for each memory; partition 5.6 mW (grade_signoff_2) |
-| SLVT share | at most 35% | partition 2.9%, top 9.2% (own) |
-| partition utilization, floorplan | 58% | 58.4% (own) |
+| partition cells | about 19,000 | 6,776 after synthesis |
+| top cells | about 19,000 plus hold buffers | 27,497 after synthesis, 39,424 placed, 1,862 of them hold buffers, none on memory inputs (own) |
+| partition setup / hold | 0 ps or more | func +22.3 ps SS / +13.9 ps FF; shift +4,821.9 ps SS / +13.9 ps FF |
+| top setup / hold, func | 0 ps or more | +2.6 ps SS / +16.5 ps FF |
+| top setup / hold, shift | 0 ps or more | +4,480.7 ps SS / +12.6 ps FF |
+| flat setup / hold, func | 0 ps or more | +3.4 ps SS / +13.4 ps FF (own) |
+| flat hold, shift | 0 ps or more | +31.8 ps SS / +10.1 ps FF (own) |
+| clk_core insertion, flat | at most 600 ps | 439.1 to 494.7 ps SS, 246.7 to 285.2 ps FF (own) |
+| clk_half / clk_qtr insertion, flat | at most 700 ps | 454.5 to 479.4 / 447.5 to 483.6 ps SS (own) |
+| skew per domain, flat | at most 100 ps | clk_core 55.6 ps, clk_half 24.9 ps, clk_qtr 36.0 ps, at SS (own) |
+| divided clocks to clk_core | within 100 ps | clk_half 23.3 ps, clk_qtr 26.3 ps, worst of SS and FF (own) |
+| clock pin slew, TT | at most 60 ps | partition 30.8 ps, top 36.0 ps |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.31% VDD, 0.32% VSS; top 1.37% VDD, 1.47% VSS |
+| power at the workload, TT | none | 213.6 mW with 2.4 mW assumed for each memory; partition 5.78 mW |
+| SLVT share | at most 35% | top 6.6% (own) |
 | channels between partitions | at most 12 um | 8.1 um (own) |
 
 ## Open items
 
-- The release runs of 2.0 are not made: `make signoff` and `make handoff`
-  from a fresh clone with the lock in place, `signoff run --release` on both
-  grade configurations, and the grade's rows in `runs/signoff.csv`.
-- The lane inputs are the grade's tightest setup class (+0.8 ps at SS). They
-  carry hold cells for shift mode, where the scan flops behind them take their
-  scan inputs; a false path there would need a proof and is not made
-  (specification, 1.2 GHz grade).
+- The top's static IR drop on VSS (1.47% against 1.5%) and its func setup
+  at SS (+2.6 ps) are the grade's nearest figures to their limits.
+- The lane inputs are the grade's tightest setup class. They carry hold cells
+  for shift mode, where the scan flops behind them take their scan inputs,
+  and the layout's last ECO round puts the top's buffers ahead of those that
+  still miss in LVT (run record grade_layout_2). A false path there would
+  need a proof and is not made (specification, 1.2 GHz grade).
+- The partition's mutant draw leaves survivors 8 (the FIFO's `head_valid`
+  stuck at 1), 9 (the pilot correlator's `word_valid` stuck at 1 in its
+  compare select), 25 (the shifter's held word not flushed) and control 98
+  (`desc_count` loaded while `desc_valid` is low). Survivor 9 is new in this
+  draw and has no test (run record grade_rtl_1).
 - `resets` at seed 104 still fails at 0.833 ns on the grade's bench, outside
   the list: the corrected check can't see the skip when every lane shown
   after the run of repeats has just entered the order (run record
@@ -96,13 +99,14 @@ release run.
   108 and 131 (snapshot order within the bus handshake's spread), and
   `order` then `refused_bit` at 25 of seeds 101 to 150 (frame length changed
   under traffic in flight) (run record bench_seeds_1).
-- Releases 1.0 and 1.1 were not signed off again on this commit; their stage
-  keys are unchanged. Their hand-off's timing reports now read the hand-off's
-  own constraints, so a rebuilt 1.1 set reports the shift outputs about 20 ps
-  better than release_2's set (run record interface_trace_1).
-- The hand-off set of 2.0 (`make handoff`, development build) stopped at
-  its power report, which read the top's first run without the partitions'
-  power; its timing, flat and clock reports stand (grade_signoff_1).
+- Releases 1.0 and 1.1 were not signed off again on this commit. The scripts
+  that place the top's bands and run its ECO, and the top's make include,
+  changed in ways that only the grade's settings switch on, but they are part
+  of the stage keys, so a rebuild of release 1.0 or 1.1 reruns its top from
+  synthesis; release 1.0's top floorplan was rebuilt and came out the same.
+- No script or patch of an earlier layout of the grade was dropped: the new
+  layout runs the same stages, with the two settings of run record
+  grade_layout_2 added.
 - The design's known limitations are listed in the integration manual.
 
 ## Building and checking
@@ -114,9 +118,9 @@ bench, coverage and mutant checks of both levels side by side
 (`CI_JOBS`, default 7, cores each), the partition's flow through global
 placement with its equivalence proof, early sign-off and floorplan, supply
 and scan checks for release 1.0 and for the grade, and the early sign-off of
-each top on its synthesized netlist. A fresh clone of commit 29b0307 with an
-empty HOME passed it in 23 min 36 s with the defaults, beside a sign-off run
-on 8 threads for part of that time.
+each top on its synthesized netlist. The continuous integration of commit
+d768b8e, from a fresh clone with an empty HOME, passed it in 19 min 43 s with
+the defaults.
 
 | target | what it does |
 |---|---|
