@@ -44,9 +44,10 @@ For the chip the grade differs from release 1.1 in the following:
   against 1.14% and 1.10%, and 0.31% on VDD and 0.32% on VSS in the
   partition, against 0.28% (Power).
 * The port budgets are unchanged apart from the bound on ``rst_n``, now
-  0.833 ns. The clk_core interfaces keep 4.9 ps (lane inputs) to 58.8 ps
+  0.833 ns. The clk_core interfaces keep 8.0 ps (lane inputs) to 78.0 ps
   (fec outputs) of setup at SS, against 110.1 ps to 199.9 ps in release
-  1.1, and hold at FF is at least 19.9 ps at every interface (Port timing).
+  1.1, and hold at FF is at least 11.2 ps at every interface, at the lane
+  inputs in shift mode (Port timing).
 * Every view but the LEF abstracts is new: both GDS files, the netlists of
   both levels, the Liberty views, the SPEF files and the constraints as
   resolved on the new layouts. Both LEF files are the same as in release
@@ -77,7 +78,7 @@ changes that release 1.1 reported against release 1.0:
   1.1. The ECO's copy of the read-data decode for LANE_INFO bit 7 put a
   fifth load on a decode net, and two nets of the path were routed longer.
   The grade is synthesized from the RTL, so that copy is gone, and the
-  AHB-Lite inputs have 298.5 ps at SS (grade_handoff_1).
+  AHB-Lite inputs have 119.4 ps at SS (grade_handoff_2).
 
 Errata
 ======
@@ -600,7 +601,7 @@ timing with the partitions as their views and the set's own constraints.
 Setup is worst at SS and hold at FF. Where two ports are named, the first has
 the worst setup and the second the worst hold.
 
-.. list-table:: Slack left at the interfaces, ps (grade_handoff_1)
+.. list-table:: Slack left at the interfaces, ps (grade_handoff_2)
    :header-rows: 1
    :widths: 22 9 13 13 11 11 21
 
@@ -613,70 +614,71 @@ the worst setup and the second the worst hold.
      - Worst port
    * - lane inputs
      - func
-     - 4.9
+     - 8.0
      - 128.2
-     - 40.1
+     - 34.8
      - 44.7
      - lane_data
    * - fec outputs
      - func
-     - 58.8
+     - 78.0
      - 199.9
-     - 23.5
+     - 25.9
      - 31.6
      - fec_aligned, fec_data
    * - scan_out
      - func
-     - 15.0
+     - 8.5
      - 110.1
-     - 20.5
+     - 33.3
      - 27.1
      - scan_out
    * - AHB-Lite inputs
      - func
-     - 298.5
+     - 119.4
      - 45.4
-     - 19.9
+     - 33.7
      - 34.9
      - ahb_hwdata, ahb_haddr
    * - AHB-Lite outputs
      - func
-     - 886.9
+     - 954.7
      - 910.5
-     - 64.8
+     - 50.0
      - 54.2
      - ahb_hrdata
    * - rst_n, hresetn
      - func
-     - 810.3, 2,442.8
+     - 811.1, 2,461.5
      - 979.5, 2,450.6
      - none
      - none
      -
    * - inputs
      - shift
-     - 5,777.6
+     - 5,612.4
      - 5,538.0
-     - 21.9
+     - 11.2
      - 21.4
      - ahb_hwdata, lane_data
    * - outputs
      - shift
-     - 6,586.2
+     - 6,633.0
      - 6,589.8
-     - 20.3
+     - 12.5
      - 16.6
-     - ahb_hrdata
+     - ahb_hrdata, fec_data
 
 The budgets stayed as they were, so the shorter cycle takes up to 167 ps
-from the setup slack of the clk_core interfaces, which lost 95 to 141 ps.
-The lane inputs are the tightest, at +4.9 ps, on paths that carry the hold
-buffers of Known limitations. In release 1.1 the worst hold was at
+from the setup slack of the clk_core interfaces, which lost 102 to 122 ps.
+The lane inputs are the tightest, at +8.0 ps, on paths that carry the hold
+buffers of Known limitations, and their hold in shift mode at FF is the
+smallest hold slack at the ports (11.2 ps). In release 1.1 the worst hold was at
 ``scan_in`` among the shift inputs and at ``fec_data`` among the shift
 outputs. Release 1.1's reports counted the shift-mode budgets at FF from a
 reference resolved again at FF, so its shift-mode outputs read about 19 ps
 less than its hand-off constraints give (42.8 ps of hold at ``fec_data``
-with those, interface_trace_1, against 31.2 ps in the grade). The grade's
+with those, interface_trace_1, against 12.5 ps in the grade). The grade's
 figures are read with the set's own constraints throughout.
 
 Inside the block every mode and corner has positive slack. Across the
@@ -862,7 +864,7 @@ Estimates and what is not measured
 * The deck checks a fifth of the die's 10 um windows in each sign-off run
   (144 of the top's 720 windows in signoff_4). A passing DRC covers that
   sample. The ``gds/fau_top.gds`` of the hand-off set is the file that the
-  top's sign-off run of signoff_4 checked.
+  top's release run of release_3 checked, the same file as in signoff_4.
 * The kit's extraction rules have one corner. The three SPEF files of a
   level carry the same resistances and capacitances, in files of their own so
   that each corner reads one.

@@ -55,3 +55,9 @@ grade_top_1,fau_top_1200,routed (scripted repair in two rounds),4.9,0.0,18.8,0,0
 bench_seeds_1,fau_top,bench at seeds 101 to 150 (release 1.1 at 1.0 ns; grade at 0.833 ns),-,-,-,-,-,-,-,bench_seeds_1.rst
 grade_signoff_1,both,sign-off (grade; release 1.1's bench at 0.833 ns),0.8,0.0,9.8,0,0,5237,37901,grade_signoff_1.rst
 grade_signoff_2,both,sign-off (grade's bench; partition whole; top's function checks),0.8,0.0,9.8,0,0,5237,37901,grade_signoff_2.rst
+grade_rtl_1,both,bench cases of the five RTL faults (fail on release 1.1's RTL and pass on the grade's),-,-,-,-,-,-,-,grade_rtl_1.rst
+grade_lane_2,fau_lane_1200,routed (RTL patch; marker search),16.7,0.0,-,0,0,1737.7,9250,grade_layout_2.rst
+grade_top_2,fau_top_1200,routed (RTL patch; control logic in the north band; lane-input buffers in LVT),8.0,0.0,9.7,0,0,5393.6,39424,grade_layout_2.rst
+signoff_4,both,make signoff (release 2.0; top failed goals only: no throughput figure),2.6,0.0,12.6,0,0,5393.6,39424,signoff_4.rst
+release_3,both,release runs (release 2.0; commit 40e6cee),2.6,0.0,12.6,0,0,5393.6,39424,release_3.rst
+grade_handoff_2,both,hand-off set of release 2.0 (make handoff from the release runs),8.0,0.0,11.2,-,-,-,-,release_3.rst

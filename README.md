@@ -20,16 +20,19 @@ limitations. Run records are in `runs/` (one line per run in
 
 ## Status
 
-Release 2.0 is not signed off yet. The partition's release run passes
-(`signoff run --release`, run record release_3); the top's release run and
-the hand-off set of commit 40e6cee are not made yet. Its RTL is release 1.1's with the patch of
+Release 2.0 is commit 7c66ae1, the design of commit 40e6cee with its rows
+of `runs/signoff.csv` (runs `signoff_4` and `release_3`). Its
+release runs (`signoff run --release`) say SIGNOFF PASS at both levels:
+`fau_lane_1200` 28 checks passed and `fau_top_1200` 31, each with its
+record and lock checks. Its RTL is release 1.1's with the patch of
 `grade/rtl.patch`, which mends five faults that releases 1.0 and 1.1 share
 (integration manual, Errata); the grade's bench shows each of them (run
 record grade_rtl_1). Both levels were laid out again from those sources
 (run record grade_layout_2). `make signoff` from a fresh clone of commit
 03121e7 signed off the partition and failed the top only on its goals item,
 whose throughput figure the bench no longer printed (run record signoff_4);
-commit 40e6cee mends the bench.
+commit 40e6cee mends the bench, and the release runs and the hand-off set
+(run grade_handoff_2) judge that commit on the same layouts.
 
 Release 1.1 is commit 24be580 (runs `signoff_3` and `release_2`), a
 functional ECO on the routed top of release 1.0 that changes the tracker's
@@ -43,13 +46,13 @@ Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
 specification (Levels and targets, 1.2 GHz grade). Figures are the sign-off
-command's from run signoff_4 (release build of commit 03121e7, whose layouts
-later commits do not change) unless an own check is named, which ran in the
-same build.
+command's from the release runs of run release_3, which equal those of
+signoff_4 on the same layouts, unless an own check is named; the own checks
+ran in the release build of signoff_4.
 
 | target | limit | measured |
 |---|---|---|
-| throughput | 64 symbols per cycle | 64 (bench of commit 40e6cee) |
+| throughput | 64 symbols per cycle | 64 |
 | latency, latest lane | at most 11 cycles in every lock state | 11 |
 | bench | every run passes at 833 ps | partition 16 of 16, top 17 of 17 |
 | line and branch coverage | at least 90% | 100% / 100% at both levels |
