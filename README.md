@@ -121,9 +121,9 @@ bench, coverage and mutant checks of both levels side by side
 (`CI_JOBS`, default 7, cores each), the partition's flow through global
 placement with its equivalence proof, early sign-off and floorplan, supply
 and scan checks for release 1.0 and for the grade, and the early sign-off of
-each top on its synthesized netlist. The continuous integration of commit
-d768b8e, from a fresh clone with an empty HOME, passed it in 19 min 43 s with
-the defaults.
+each top on its synthesized netlist. A fresh clone of commit b506e9f with an
+empty HOME passed it in 15 min 41 s with the defaults, beside a sign-off run
+on 8 threads.
 
 | target | what it does |
 |---|---|
