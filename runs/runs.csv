@@ -61,3 +61,4 @@ grade_top_2,fau_top_1200,routed (RTL patch; control logic in the north band; lan
 signoff_4,both,make signoff (release 2.0; top failed goals only: no throughput figure),2.6,0.0,12.6,0,0,5393.6,39424,signoff_4.rst
 release_3,both,release runs (release 2.0; commit 40e6cee),2.6,0.0,12.6,0,0,5393.6,39424,release_3.rst
 grade_handoff_2,both,hand-off set of release 2.0 (make handoff from the release runs),8.0,0.0,11.2,-,-,-,-,release_3.rst
+signoff_5,both,make signoff on the release commit 7c66ae1 (no layout stage ran again),2.6,0.0,12.6,0,0,5393.6,39424,signoff_5.rst

@@ -21,7 +21,8 @@ limitations. Run records are in `runs/` (one line per run in
 ## Status
 
 Release 2.0 is commit 7c66ae1, the design of commit 40e6cee with its rows
-of `runs/signoff.csv` (runs `signoff_4` and `release_3`). Its
+of `runs/signoff.csv` (runs `signoff_5` and `release_3`). `make signoff` on
+that commit passes at both levels with every own check (signoff_5). Its
 release runs (`signoff run --release`) say SIGNOFF PASS at both levels:
 `fau_lane_1200` 28 checks passed and `fau_top_1200` 31, each with its
 record and lock checks. Its RTL is release 1.1's with the patch of
