@@ -47,9 +47,10 @@ Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
 specification (Levels and targets, 1.2 GHz grade). Figures are the sign-off
-command's from the release runs of run release_3, which equal those of
-signoff_4 on the same layouts, unless an own check is named; the own checks
-ran in the release build of signoff_4.
+command's from the release runs of run release_3 on commit 7c66ae1, which
+equal those of signoff_4 and signoff_5 on the same layouts, unless an own
+check is named; the own checks ran in that release build (signoff_4, and
+again in signoff_5 with the same results).
 
 | target | limit | measured |
 |---|---|---|
