@@ -611,19 +611,25 @@ start with a known order that is decided at or after the last switch, which
 can be the switch's own block start. Lanes that are not in the order follow
 their skews at once while no switch is armed or called for.
 
-A switch is armed when the reference that the lanes give differs from the one
-in force, no switch is armed, and the new reference's next block start lies at
-least 4 words ahead of the window's next write count. The reference that the
-lanes give reflects a lane's lock change three clk_half cycles after it. A
-switch that the change calls for is therefore armed at the fourth clk_half edge
-after the edge at which the lane's lock state changes, or at the first later
-edge at which no switch is armed and that block start lies 4 words ahead. Once
-armed, it fires at that block start with the lanes, skews and order that it
-took when armed, even when the lanes change again before it fires. A change
-after the arming is handled by a further switch, armed after the armed one
-fires, to the reference that the lanes give at that moment. Two lock changes a
-few words apart can therefore give two switches, the first to an intermediate
-reference or the second moving back.
+A switch is armed when the reference that the lanes give lies at another origin
+than the one in force (or none is in force, as after reset and once no lane is
+locked while no switch is armed), no switch is armed, and the new reference's
+next block start lies at least 4 words ahead of the window's next write count.
+Another lane at the origin in force calls for no switch: the reference in force
+stays, and its token keeps deciding frame starts. The reference that the lanes
+give reflects a lane's lock change three clk_half cycles after it. It is taken
+only while its lane is still locked, so a lane that leaves LOCKED again at the
+first or second clk_half edge after the one at which it locked calls for no
+switch. A switch that the change calls for is therefore armed at the fourth
+clk_half edge after the edge at which the lane's lock state changes, or at the
+first later edge at which no switch is armed and that block start lies 4 words
+ahead, but no later than the clk_half edge after the one at which the lane
+leaves LOCKED again. Once armed, it fires at that block start with the lanes,
+skews and order that it took when armed, even when the lanes change again
+before it fires. A change after the arming is handled by a further switch,
+armed after the armed one fires, to the reference that the lanes give at that
+moment. Two lock changes a few words apart can therefore give two switches, the
+first to an intermediate reference or the second moving back.
 
 Which lanes take part in a frame-start decision is free while a switch is
 armed or called for, and within three clk_half cycles after a lane's lock
