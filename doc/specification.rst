@@ -595,8 +595,8 @@ reference, ``fec_aligned`` falls with that block's first word and the order is
 kept.
 
 When the reference changes, because it is lost, a later lane is regained or
-another group of lanes becomes the larger, all skews move together at the new
-reference's next block start. A frame's
+another group of lanes becomes the larger, all skews move together at the
+block start of the new reference that its switch waits for (below). A frame's
 first word is read (read address at edge 6) before its token reaches the
 tracker (edge 7), so the change cannot wait until the block is known to start a
 frame. When the reference moves earlier by D words, D words of every lane are
@@ -613,8 +613,10 @@ their skews at once while no switch is armed or called for.
 
 A switch is armed when the reference that the lanes give lies at another origin
 than the one in force (or none is in force, as after reset and once no lane is
-locked while no switch is armed), no switch is armed, and the new reference's
-next block start lies at least 4 words ahead of the window's next write count.
+locked while no switch is armed), no switch is armed, and the block start whose
+token the new reference's lane expects next (one that the write count has
+reached counts until its token arrives or it is missed) lies at least 4 words
+ahead of the window's next write count.
 Another lane at the origin in force calls for no switch: the reference in force
 stays, and its token keeps deciding frame starts. The reference that the lanes
 give reflects a lane's lock change three clk_half cycles after it. It is taken
