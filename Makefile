@@ -571,11 +571,12 @@ top-signoff: top-gds
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(TOP)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(TOP)/own_checks.status)" = 0 ]
 
-# make signoff builds and signs off RELEASE: 2.0, the 1.2 GHz grade, by
-# default, or 1.1, release 1.0's levels and the ECO of release 1.1
-RELEASE ?= 2.0
+# make signoff builds and signs off RELEASE: 2.1, the grade's ECO on the
+# routed top of release 2.0, by default, or 2.0, the 1.2 GHz grade, or 1.1,
+# release 1.0's levels and the ECO of release 1.1
+RELEASE ?= 2.1
 
-.PHONY: signoff-1.1 signoff-2.0
+.PHONY: signoff-1.1 signoff-2.0 signoff-2.1
 signoff: signoff-$(RELEASE)
 
 # both levels of release 1.0 from a clean checkout to GDS, then the
@@ -591,13 +592,17 @@ signoff-1.1:
 	exit $$status
 
 # functional ECO of release 1.1: the patches in eco/ applied to copies of the
-# released sources, which stay as they are so that make rebuilds release 1.0
+# released sources, which stay as they are so that make rebuilds release 1.0;
+# release 2.1 sets the ECO_ variables for the grade's own ECO
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RELEASED := $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh macros/*.sv) design.json
-ECO_SOURCES_KEY := $(call key,$(ECO_PATCHES) $(ECO_RELEASED) scripts/eco_design.py,)
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_BASE ?= .
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_RELEASED ?= $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh macros/*.sv) design.json
+ECO_SOURCES_KEY := $(call key,$(ECO_PATCHES) $(ECO_RELEASED) scripts/eco_design.py,$(ECO_BASE_KEY))
+ECO_RTL ?= $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SIGNOFF_CONFIG ?= signoff/fau_top_eco.toml
+ECO_ROUTED_IMAGE ?= doc/images/fau_top_eco_routed.png
 
 .PHONY: eco-sources eco-synth
 
@@ -606,10 +611,16 @@ eco-sources: $(ECO_SRC)/done.$(ECO_SOURCES_KEY)
 $(ECO_SRC)/done.$(ECO_SOURCES_KEY): $(ECO_PATCHES) $(ECO_RELEASED) scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb macros design.json $(ECO_SRC)
+	cp -r $(addprefix $(ECO_BASE)/,rtl model tb macros design.json) $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --root $(ECO_SRC) --out $(ECO_SRC)/design_eco.json
 	touch $@
+
+# the four-state reset check on the patched sources
+.PHONY: eco-check-reset
+eco-check-reset: eco-sources
+	$(MAKE) --no-print-directory check-reset RESET_CHECK_DESIGN=$(ECO_SRC)/design_eco.json \
+	  RESET_CHECK_BENCH=$(ECO_SRC)/tb/fau_reset_check_tb.sv RESET_CHECK_REGISTERS=$(ECO_SRC)/rtl/fau_ahb_regs.sv
 
 # the patched RTL through the top's own synthesis, in a build folder of its own
 eco-synth: eco-sources
@@ -629,7 +640,10 @@ ECO_GDS := $(ECO)/final.gds
 ECO_SIGNOFF ?= $(BUILD)/signoff/fau_top_eco
 ECO_CONES = $(PYTHON) scripts/eco_cones.py --lef $(TOP_LEFS) --liberty $(SLOW_LIBS) --old $(TOP_NETLIST) \
   --new $(ECO_SYNTH_NETLIST) --database $(TOP_FINAL_NETLIST)
-ECO_LAYOUT_KEY := $(call key,scripts/eco_cones.py $(TOP_FLOW_SCRIPTS)/functional_eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+# edits written for the database, in place of the cones copied from the
+# patched netlist, where ECO_EDITS names them
+ECO_EDITS ?=
+ECO_LAYOUT_KEY := $(call key,scripts/eco_cones.py $(TOP_FLOW_SCRIPTS)/functional_eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ECO_EDITS) \
   tools/top_synth.tcl tools/top.mk,$(ECO_SOURCES_KEY)$(LANE_VIEWS_DONE)$(TOP_FINAL_KEY)$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_SETUP_MARGIN))
 ECO_GDS_KEY := $(call key,flow/scripts/gds_pins.py,$(ECO_LAYOUT_KEY)$(LANE_GDS_DONE))
 
@@ -643,7 +657,7 @@ $(ECO)/layout.$(ECO_LAYOUT_KEY): $(TOP)/final.$(TOP_FINAL_KEY)
 	$(MAKE) --no-print-directory eco-synth
 	rm -rf $(ECO)/layout.* $(ECO)/gds.* $(ECO_LAYOUT) $(ECO_WORK)
 	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS)
-	$(ECO_CONES) --report $(ECO_LAYOUT)/cones.rpt --tcl $(ECO_LAYOUT)/edits.tcl
+	$(if $(ECO_EDITS),cp $(ECO_EDITS) $(ECO_LAYOUT)/edits.tcl,$(ECO_CONES) --report $(ECO_LAYOUT)/cones.rpt --tcl $(ECO_LAYOUT)/edits.tcl)
 	$(foreach mode,func shift,printf 'source %s\nsource %s\n' $(abspath $(TOP_SDC_$(mode))) \
 	  $(abspath $(TOP_FLOW_SCRIPTS)/open_gates.tcl) > $(ECO_LAYOUT)/$(mode).sdc;)
 	ECO_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_EDITS=$(abspath $(ECO_LAYOUT))/edits.tcl ECO_OUT=$(abspath $(ECO_LAYOUT)) \
@@ -671,8 +685,9 @@ $(ECO)/gds.$(ECO_GDS_KEY): $(ECO)/layout.$(ECO_LAYOUT_KEY) $(LANE_GDS_DONE)
 
 # the exceptions of the ECO's frozen check: the cells it removed and the flops
 # it added, which the sign-off configuration includes; eco-signoff fails where
-# the committed list is not the one that the layout gives
-ECO_FROZEN := signoff/fau_top_eco.frozen.toml
+# the committed list is not the one that the layout gives, or where the layout
+# removed or added any such cell while ECO_FROZEN is empty
+ECO_FROZEN ?= signoff/fau_top_eco.frozen.toml
 eco_frozen = $(PYTHON) scripts/eco_frozen.py --removed $(ECO_LAYOUT)/removed.txt --added-flops $(ECO_LAYOUT)/added_flops.txt --out $(1)
 
 .PHONY: eco-frozen
@@ -682,7 +697,7 @@ eco-frozen: eco-layout
 # the ECO's layout as the routed top that the own checks, views and hand-off read
 ECO_ROUTED = ROUTED_KEY=$(ECO_LAYOUT_KEY) ROUTED_STAGE=$(ECO)/layout.$(ECO_LAYOUT_KEY) ROUTED_DB=$(ECO_RESULTS)/6_final.odb \
   ROUTED_DEF=$(ECO_FINAL_DEF) ROUTED_NETLIST=$(ECO_FINAL_NETLIST) ROUTED_GDS=$(ECO_GDS) ROUTED_GDS_STAGE=$(ECO)/gds.$(ECO_GDS_KEY) \
-  ROUTED_DIR=$(ECO) ROUTED_IMAGE=doc/images/fau_top_eco_routed.png ROUTED_SIGNOFF=$(ECO_SIGNOFF) \
+  ROUTED_DIR=$(ECO) ROUTED_IMAGE=$(ECO_ROUTED_IMAGE) ROUTED_SIGNOFF=$(ECO_SIGNOFF) \
   ROUTED_STAMPS="eco-sources=$(ECO_SRC)/done.$(ECO_SOURCES_KEY) eco-layout=$(ECO)/layout.$(ECO_LAYOUT_KEY) eco-gds=$(ECO)/gds.$(ECO_GDS_KEY)"
 
 # the top's own checks on the ECO's layout, then its sign-off configuration
@@ -693,10 +708,10 @@ eco-checks: eco-gds
 	echo $$status > $(ECO)/own_checks.status
 
 eco-signoff: eco-gds
-	$(call eco_frozen,$(ECO)/frozen.toml)
-	cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) is not the layout's list (make eco-frozen)"; exit 1; }
+	$(if $(ECO_FROZEN),$(call eco_frozen,$(ECO)/frozen.toml),! grep -q . $(ECO_LAYOUT)/removed.txt $(ECO_LAYOUT)/added_flops.txt)
+	$(if $(ECO_FROZEN),cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) is not the layout's list (make eco-frozen)"; exit 1; })
 	-$(MAKE) --no-print-directory eco-checks
-	signoff run signoff/fau_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF) > $(ECO)/signoff.log 2>&1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF) > $(ECO)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(ECO)/signoff.log; [ $$status -eq 0 ] && [ "$$(cat $(ECO)/own_checks.status)" = 0 ]
 
 # abstract, timing views and extracted wires of the routed top, one corner a
@@ -784,11 +799,14 @@ HANDOFF_STAMPS = lane-synth=$(LANE_SYNTH)/done.$(LANE_SYNTH_KEY) lane-floorplan=
   top-final=$(TOP)/final.$(TOP_FINAL_KEY) top-gds=$(TOP)/gds.$(TOP_GDS_KEY) top-views=$(ROUTED_DIR)/views.$(TOP_VIEWS_KEY) \
   $(ROUTED_STAMPS)
 
-.PHONY: handoff-views check-handoff-fails handoff-1.1 handoff-2.0
+.PHONY: handoff-views check-handoff-fails handoff-1.1 handoff-2.0 handoff-2.1
 
 handoff: handoff-$(RELEASE)
 
-handoff-1.1: eco-gds lane-gds lane-views
+handoff-1.1: eco-handoff
+
+.PHONY: eco-handoff
+eco-handoff: eco-gds lane-gds lane-views
 	$(MAKE) --no-print-directory top-views $(ECO_ROUTED)
 	$(MAKE) --no-print-directory handoff-views $(ECO_ROUTED)
 
@@ -947,6 +965,19 @@ GRADE_ARGS = BUILD=$(GRADE) LANE_SYNTH_VTS="LVT SLVT" \
 grade-%: grade-sources
 	$(MAKE) --no-print-directory $* $(GRADE_ARGS)
 
+# release 2.1: the patches in grade/eco/ on the grade's sources, applied to
+# the routed top of release 2.0 as a functional ECO; grade-eco-TARGET runs
+# the ECO's TARGET
+GRADE_ECO_PATCHES := $(sort $(wildcard grade/eco/*.patch))
+GRADE_ECO_ARGS = $(GRADE_ARGS) ECO_BASE=$(GRADE_SRC) ECO_PATCHES="$(GRADE_ECO_PATCHES)" \
+  ECO_RELEASED=$(GRADE_SRC)/done.$(GRADE_SOURCES_KEY) ECO_BASE_KEY=$(GRADE_SOURCES_KEY) \
+  ECO_RTL="$(addprefix $(GRADE)/eco/src/,$(TOP_RTL))" ECO_SIGNOFF_CONFIG=signoff/fau_top_1200_eco.toml \
+  ECO_FROZEN= ECO_ROUTED_IMAGE=doc/images/fau_top_1200_eco_routed.png \
+  ECO_SIGNOFF=$(GRADE)/signoff/fau_top_eco ECO_EDITS=grade/eco/edits.tcl
+
+grade-eco-%: grade-sources
+	$(MAKE) --no-print-directory eco-$* $(GRADE_ECO_ARGS)
+
 # both levels of the grade from a clean checkout to GDS, each signed off with
 # its own checks; the top's frozen check reads release 1.0's floorplan, whose
 # pins and outline releases 1.0 and 1.1 share
@@ -957,11 +988,25 @@ signoff-2.0: grade-sources
 	$(MAKE) --no-print-directory top-signoff check-reset $(GRADE_ARGS) || status=1; \
 	exit $$status
 
-# the hand-off set of the grade, in its own build folder
+# release 2.1: the grade's partition, the routed top of release 2.0 and the
+# ECO on it, each signed off with its own checks, and the four-state reset
+# check of the ECO's sources
+signoff-2.1: grade-sources
+	status=0; \
+	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
+	$(MAKE) --no-print-directory grade-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-eco-check-reset || status=1; \
+	exit $$status
+
+# the hand-off set of the grade, in its own build folder, with the routed top
+# of release 2.0 or of the ECO of release 2.1
 handoff-2.0: grade-sources
 	$(MAKE) --no-print-directory lane-gds lane-views top-gds $(GRADE_ARGS)
 	$(MAKE) --no-print-directory top-views $(GRADE_ARGS)
 	$(MAKE) --no-print-directory handoff-views $(GRADE_ARGS)
+
+handoff-2.1: grade-sources
+	$(MAKE) --no-print-directory eco-handoff $(GRADE_ECO_ARGS)
 
 ci: check-tools ci-function ci-lane ci-top ci-grade
 
@@ -970,21 +1015,22 @@ ci: check-tools ci-function ci-lane ci-top ci-grade
 check-tools:
 	@$(check_tools)
 
-# the bench, coverage and mutants of each level of the grade, both levels
-# side by side with CI_JOBS cores each; the RTL, benches and patches of
-# releases 1.0 and 1.1 are locked and were judged by their release runs, so
-# for them only the lock and the design files are checked
+# the bench, coverage and mutants of the grade's partition and of the top of
+# release 2.1, both side by side with CI_JOBS cores each; the RTL, benches
+# and patches of releases 1.0, 1.1 and 2.0 were judged by their release runs,
+# so for them only the lock and the design files are checked
 CI_JOBS ?= 7
 ci-function: check-reset check-reset-fails
 	signoff run signoff/fau_lane.toml --only lock,design --out $(CI)/lane_lock
 	signoff run signoff/fau_top.toml --only lock,design --out $(CI)/top_lock
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/fau_top_eco.toml --only lock,design --out $(CI)/eco_lock
-	$(MAKE) --no-print-directory grade-sources grade-check-reset
+	$(MAKE) --no-print-directory grade-sources grade-check-reset grade-eco-check-reset
+	signoff run signoff/fau_top_1200.toml --only lock,design --out $(CI)/grade_top_lock
 	mkdir -p $(CI)
 	signoff run signoff/fau_lane_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI)/grade_lane_function > $(CI)/grade_lane_function.log 2>&1 & lane=$$!; \
-	signoff run signoff/fau_top_1200.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/fau_top_1200_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI)/grade_top_function > $(CI)/grade_top_function.log 2>&1; top=$$?; \
 	wait $$lane; lane=$$?; tail -n 1 $(CI)/grade_lane_function.log $(CI)/grade_top_function.log; \
 	[ $$lane -eq 0 ] && [ $$top -eq 0 ]
