@@ -700,6 +700,11 @@ ECO_ROUTED = ROUTED_KEY=$(ECO_LAYOUT_KEY) ROUTED_STAGE=$(ECO)/layout.$(ECO_LAYOU
   ROUTED_DIR=$(ECO) ROUTED_IMAGE=$(ECO_ROUTED_IMAGE) ROUTED_SIGNOFF=$(ECO_SIGNOFF) \
   ROUTED_STAMPS="eco-sources=$(ECO_SRC)/done.$(ECO_SOURCES_KEY) eco-layout=$(ECO)/layout.$(ECO_LAYOUT_KEY) eco-gds=$(ECO)/gds.$(ECO_GDS_KEY)"
 
+# the ECO's routed layout in sixteen colours
+.PHONY: eco-image
+eco-image: eco-layout
+	$(MAKE) --no-print-directory top-routed-image $(ECO_ROUTED)
+
 # the top's own checks on the ECO's layout, then its sign-off configuration
 .PHONY: eco-checks
 eco-checks: eco-gds
