@@ -59,6 +59,22 @@ fau_top_1200,setup_slack_ns,0.002552
 fau_top_1200,synth_cells,27497
 fau_top_1200,timed_endpoints,32958
 fau_top_1200,wire_length_um,669621
+fau_top_1200_eco,bench_latency_cycles,11
+fau_top_1200_eco,bench_period_ps,833
+fau_top_1200_eco,bench_symbols_per_cycle,64
+fau_top_1200_eco,cell_area_um2,5394.44
+fau_top_1200_eco,core_area_um2,69417.1
+fau_top_1200_eco,die_area_um2,70567.2
+fau_top_1200_eco,excepted_endpoints,160
+fau_top_1200_eco,exceptions,17
+fau_top_1200_eco,hold_slack_ns,0.012651
+fau_top_1200_eco,max_delays_ns,13.333
+fau_top_1200_eco,period_ns,0.833
+fau_top_1200_eco,power_mw,213.638
+fau_top_1200_eco,setup_slack_ns,0.002949
+fau_top_1200_eco,synth_cells,27413
+fau_top_1200_eco,timed_endpoints,32958
+fau_top_1200_eco,wire_length_um,670745
 fau_top_eco,bench_latency_cycles,11
 fau_top_eco,bench_symbols_per_cycle,64
 fau_top_eco,cell_area_um2,5306.48
