@@ -62,3 +62,7 @@ signoff_4,both,make signoff (release 2.0; top failed goals only: no throughput f
 release_3,both,release runs (release 2.0; commit 40e6cee),2.6,0.0,12.6,0,0,5393.6,39424,release_3.rst
 grade_handoff_2,both,hand-off set of release 2.0 (make handoff from the release runs),8.0,0.0,11.2,-,-,-,-,release_3.rst
 signoff_5,both,make signoff on the release commit 7c66ae1 (no layout stage ran again),2.6,0.0,12.6,0,0,5393.6,39424,signoff_5.rst
+grade_eco_cones,fau_top_1200_eco,ECO layout from the patched netlist's cones (not taken),-531.2,-20000.8,31.8,-,0,-,-,grade_eco_1.rst
+grade_eco_1,fau_top_1200_eco,ECO on release 2.0's routed top (edits of switch_refused's load gates) and make grade-eco-signoff,2.9,0.0,12.7,0,0,5394.4,39435,grade_eco_1.rst
+release_4,fau_top_1200_eco,release run (release 2.1),2.9,0.0,12.7,0,0,5394.4,39435,release_4.rst
+grade_handoff_3,both,hand-off set of release 2.1 (make handoff),8.2,0.0,13.3,-,-,-,-,release_4.rst
