@@ -9,12 +9,36 @@ are placed and routed inside it, so the chip sees only the pins of
 ``fau_top``. Functions, ports and registers are in the specification and the
 interface specification.
 
-This manual describes release 2.0, the 1.2 GHz grade. Every table of figures
-names its run in the title. Run signoff_4 is the sign-off of both levels of
-the grade with the project's own checks on their layouts, and release_3 the
-release runs. Run grade_handoff_2 gives the reports of the grade's hand-off
-set. Figures of release 1.1 come from run signoff_3 and the hand-off set
-built from it.
+This manual describes release 2.1, the 1.2 GHz grade with a functional ECO
+on its routed top. Every table of figures names its run in the title. Run
+signoff_4 is the sign-off of both levels of release 2.0 with the project's
+own checks on their layouts, and release_3 its release runs. Run grade_eco_1
+is the sign-off of release 2.1's top with its own checks, release_4 its
+release run, and grade_handoff_3 gives the reports of its hand-off set.
+Figures of release 1.1 come from run signoff_3 and the hand-off set built
+from it.
+
+Release 2.1
+===========
+
+Release 2.1 is a functional ECO on the routed top of release 2.0. It
+corrects the refused lanes that an armed switch takes, so that LANE_INFO bit
+7 and the read delay show the same reference from the switch on (Errata).
+Nine gates and two repair buffers were placed beside the cells of release
+2.0, and 38 nets were routed again. No cell of release 2.0 moved or was
+removed, and the clock tree, pins and outline are those of release 2.0,
+which the sign-off command's frozen check compares with the routed layout of
+release 2.0. The partition is that of release 2.0. Figures that name run signoff_4 are those of release 2.0.
+The ECO leaves the outline, pins and scan chains as they are and moves the
+flat clock figures by 0.1 ps at most.
+
+For the chip, release 2.1 differs from release 2.0 only in the top's GDS,
+netlists, Liberty views, SPEF files and resolved constraints. The LEF
+abstracts, the partition's views and the scan chains are unchanged. The
+sign-off run's slack moved by 1.2 ps at most, and its IR drop and power are
+those of release 2.0 to the figures given (Power). The hand-off set's own
+constraints count the clk_core budgets from another register than those of
+release 2.0, which moves their port reports by up to 14 ps (Port timing).
 
 Release 2.0
 ===========
@@ -83,6 +107,27 @@ changes that release 1.1 reported against release 1.0:
 Errata
 ======
 
+Releases 1.1 and 2.0 have the fault below, which release 2.1 corrects. The
+input is legal by the interface specification, and the case is a run of
+release 2.1's bench (``+test=lanes +seed=18 +then=refused_switch``) that
+fails on the RTL of release 2.0 and passes on that of release 2.1 (run record
+grade_eco_1). Release 1.0 has no refused bit.
+
+.. list-table:: Erratum of releases 1.1 and 2.0
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - Input
+     - Outcome in releases 1.1 and 2.0
+     - Case
+   * - lock_count 1, the reference and a lane 4 words ahead of it lost
+       together and readmitted, so that the lane ahead locks two clk_half
+       edges before the former reference
+     - the switch to the lane ahead reads the former reference at delay 2
+       but leaves its LANE_INFO bit 7 at 0 until the switch back to it,
+       about 70 core cycles later
+     - ``refused_switch``
+
 Releases 1.0 and 1.1 have the five faults below, which release 2.0 corrects
 (specification, 1.2 GHz grade). Each input is legal by the interface
 specification. Each case named is a run of release 2.0's bench that fails on
@@ -137,6 +182,10 @@ it again. The benches of releases 1.0 and 1.1 stay as released.
 Earlier releases
 ================
 
+Release 2.0 (commit 7c66ae1, runs signoff_5 and release_3) is the 1.2 GHz
+grade laid out from the RTL, as described under Release 2.0. ``make signoff
+RELEASE=2.0`` and ``make handoff RELEASE=2.0`` still build it, and ``make
+signoff`` builds and signs it off before the ECO of release 2.1.
 Release 1.1 (commit 24be580, runs signoff_3 and release_2) is a functional
 ECO on the routed top of release 1.0 at 1.0 GHz. It takes as the tracker's
 reference the lane with the most locked lanes within the window before it,
@@ -150,8 +199,9 @@ release 1.1 with the layouts of release 1.0 beneath it.
 Hand-off set
 ============
 
-``make handoff`` writes the set of release 2.0 into ``build/grade/handoff``
-(``build/handoff`` with ``RELEASE=1.1``). The corner names of the files are
+``make handoff`` writes the set of release 2.1 into ``build/grade/handoff``
+(that of release 2.0 with ``RELEASE=2.0``, and ``build/handoff`` with
+``RELEASE=1.1``). The corner names of the files are
 those of the libraries: slow is SS (0.63 V, 100 C), typical is TT (0.70 V,
 25 C) and fast is FF (0.77 V, 0 C).
 
@@ -601,7 +651,7 @@ timing with the partitions as their views and the set's own constraints.
 Setup is worst at SS and hold at FF. Where two ports are named, the first has
 the worst setup and the second the worst hold.
 
-.. list-table:: Slack left at the interfaces, ps (grade_handoff_2)
+.. list-table:: Slack left at the interfaces, ps (grade_handoff_3)
    :header-rows: 1
    :widths: 22 9 13 13 11 11 21
 
@@ -614,23 +664,23 @@ the worst setup and the second the worst hold.
      - Worst port
    * - lane inputs
      - func
-     - 8.0
+     - 8.2
      - 128.2
-     - 34.8
+     - 32.4
      - 44.7
      - lane_data
    * - fec outputs
      - func
-     - 78.0
+     - 64.2
      - 199.9
-     - 25.9
+     - 25.8
      - 31.6
-     - fec_aligned, fec_data
+     - fec_data
    * - scan_out
      - func
-     - 8.5
+     - 8.7
      - 110.1
-     - 33.3
+     - 36.5
      - 27.1
      - scan_out
    * - AHB-Lite inputs
@@ -639,7 +689,7 @@ the worst setup and the second the worst hold.
      - 45.4
      - 33.7
      - 34.9
-     - ahb_hwdata, ahb_haddr
+     - ahb_hwdata
    * - AHB-Lite outputs
      - func
      - 954.7
@@ -656,37 +706,50 @@ the worst setup and the second the worst hold.
      -
    * - inputs
      - shift
-     - 5,612.4
+     - 5,613.2
      - 5,538.0
-     - 11.2
+     - 15.3
      - 21.4
      - ahb_hwdata, lane_data
    * - outputs
      - shift
-     - 6,633.0
+     - 6,633.8
      - 6,589.8
-     - 12.5
+     - 17.2
      - 16.6
-     - ahb_hrdata, fec_data
+     - ahb_hrdata
 
 The budgets stayed as they were, so the shorter cycle takes up to 167 ps
-from the setup slack of the clk_core interfaces, which lost 102 to 122 ps.
-The lane inputs are the tightest, at +8.0 ps, on paths that carry the hold
+from the setup slack of the clk_core interfaces, which lost 101 to 136 ps.
+The lane inputs are the tightest, at +8.2 ps, on paths that carry the hold
 buffers of Known limitations, and their hold in shift mode at FF is the
-smallest hold slack at the ports (11.2 ps). In release 1.1 the worst hold was at
-``scan_in`` among the shift inputs and at ``fec_data`` among the shift
+smallest hold slack at the ports (15.3 ps). In release 1.1 the worst hold was
+at ``scan_in`` among the shift inputs and at ``fec_data`` among the shift
 outputs. Release 1.1's reports counted the shift-mode budgets at FF from a
 reference resolved again at FF, so its shift-mode outputs read about 19 ps
 less than its hand-off constraints give (42.8 ps of hold at ``fec_data``
-with those, interface_trace_1, against 12.5 ps in the grade). The grade's
-figures are read with the set's own constraints throughout.
+with those, interface_trace_1). The grade's figures are read with the set's
+own constraints throughout.
+
+The set's constraints count the clk_core budgets from the register nearest
+the mean clock arrival at SS. The ECO of release 2.1 moved that mean by
+0.1 ps, and ``u_window.capture_data[333]`` took the place of
+``u_window.read_data[450]`` of release 2.0. That change alone moves the
+fec outputs in the set's reports by 14 ps of setup at SS (78.0 ps in
+release 2.0), the lane inputs' func hold at FF by 2.4 ps (34.8 ps) and the
+shift-mode hold at FF up by 4 to 13 ps (11.2 ps at the inputs and 12.5 ps
+at the outputs in release 2.0), because the new reference shares less of
+its clock path with some ports. The sign-off runs resolve their budgets
+alike on both layouts, and their port figures moved by 1.2 ps at most.
 
 Inside the block every mode and corner has positive slack. Across the
-hierarchy the worst setup slack is +3.4 ps (func, SS) and the worst hold
-slack +10.1 ps (shift, FF) in signoff_4, against +38.4 ps and +13.4 ps in
-release 1.1. The sign-off run gives the top, with the partitions as views,
-+2.6 ps setup at SS (func, at ``lane_data[801]``) and +12.6 ps hold at FF
-(shift, with +16.5 ps in func), against +61.2 ps and +14.9 ps.
+hierarchy the worst setup slack is +3.1 ps (func, SS) and the worst hold
+slack +9.7 ps (shift, FF) in grade_eco_1, against +3.4 ps and +10.1 ps in
+release 2.0 and +38.4 ps and +13.4 ps in release 1.1. The sign-off run gives
+the top, with the partitions as views, +2.9 ps setup at SS (func, at
+``lane_data[801]``) and +12.7 ps hold at FF (shift, with +16.5 ps in func),
+against +2.6 ps and +12.6 ps in release 2.0 and +61.2 ps and +14.9 ps in
+release 1.1.
 
 Scan
 ====
@@ -771,7 +834,7 @@ in each partition, because the drops add. Each sign-off run takes its level's
 supply pins as ideal, the top's at the M9 straps and the partition's at its
 M6 pins, at 0.70 V.
 
-.. list-table:: Static IR drop at the workload (signoff_4)
+.. list-table:: Static IR drop at the workload (signoff_4, the same in grade_eco_1)
    :header-rows: 1
    :widths: 11 7 9 8 9 9 47
 
@@ -822,7 +885,7 @@ view gives (38.4 mW for the sixteen), the 2 mW of release 1.1 scaled with the
 access rate. At the workload the Liberty view gives 6.62 mW a memory, so
 each counts with about 9.0 mW.
 
-.. list-table:: Power at the workload, TT, func mode (signoff_4)
+.. list-table:: Power at the workload, TT, func mode (signoff_4, the same in grade_eco_1)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -862,9 +925,9 @@ Estimates and what is not measured
   memory's own layout under that name, and DRC and LVS of the memory and of
   its connections are the chip's.
 * The deck checks a fifth of the die's 10 um windows in each sign-off run
-  (144 of the top's 720 windows in signoff_4). A passing DRC covers that
+  (144 of the top's 720 windows in grade_eco_1). A passing DRC covers that
   sample. The ``gds/fau_top.gds`` of the hand-off set is the file that the
-  top's release run of release_3 checked, the same file as in signoff_4.
+  top's release run of release_4 checked, the same file as in grade_eco_1.
 * The kit's extraction rules have one corner. The three SPEF files of a
   level carry the same resistances and capacitances, in files of their own so
   that each corner reads one.
@@ -896,18 +959,18 @@ window).
   (1,039 in release 1.1). The input budget lets lane data change at the mean
   clock arrival itself, and a port budget gets no credit for the derates on
   the clock path that launch and capture share. Without its buffers the
-  worst bit would miss by 27.0 ps in shift mode at FF (hold classes of
-  signoff_4). The buffers lie on the lane inputs' setup paths, the grade's
-  tightest class, which keeps +2.6 ps at SS in the top's sign-off run
-  (``lane_data[801]`` into ``u_lane6``). A false path on the shift-mode hold
+  worst bit would miss by 25.8 ps in shift mode at FF (hold classes of
+  grade_eco_1, 27.0 ps in release 2.0). The buffers lie on the lane inputs'
+  setup paths, the grade's tightest class, which keeps +2.9 ps at SS in the
+  top's sign-off run of grade_eco_1 (``lane_data[801]`` into ``u_lane6``). A false path on the shift-mode hold
   of these pins would need a proof that no register captures them in shift
   mode, and is not taken.
 * The memories' clock leads their read-data registers by 83.0 to 91.9 ps
   at SS. At that lead neither the memory inputs nor the read data need hold
   buffers, and none stands on the memories' 2,336 input bits, but the
   read-data hold at SS is +41.5 ps (+39.7 ps in release 1.1) and the
-  memory-input hold at FF +24.4 ps (+26.2 ps), both from the flat check of
-  signoff_4. Each ps of lead gives the memory inputs about 0.6 ps of hold
+  memory-input hold at FF +24.4 ps (+26.2 ps), both from the flat checks of
+  signoff_4 and grade_eco_1. Each ps of lead gives the memory inputs about 0.6 ps of hold
   at FF and takes 1 ps from the read data at SS, so no lead raises both.
 * The top's layout turns off the router's repair of nets into and over the
   partitions against crosstalk noise, because it made the top unroutable and
@@ -927,16 +990,20 @@ Rebuilding the views
 
 ``make signoff`` builds both levels of the grade from a clean checkout into
 ``build/grade`` and runs the project's own checks and the whole sign-off of
-the partition and of the top. It also builds the floorplan of release 1.0,
-against which the frozen check compares the top. ``make handoff`` on the same commit then
-builds the views of both levels and assembles the set. ``make
-grade-handoff-views`` only assembles, so it also runs on a finished build
-whose stage keys belong to another commit. It fails on any input that is
-missing and on any build file that differs from the one the sign-off runs
-read, and the manifest records which stage stamps belong to the commit.
-``make check-handoff-fails`` shows those checks failing on bad inputs. With
-``RELEASE=1.1`` the first two targets build release 1.0's levels and the ECO
-of release 1.1 in ``build`` instead.
+the partition and of the top of release 2.0, then the ECO of release 2.1 on
+that top in ``build/grade/eco`` with its own checks and sign-off. It also
+builds the floorplan of release 1.0, against which the frozen check of
+release 2.0 compares the top; that of release 2.1 compares it with the
+routed top of release 2.0. ``make handoff`` on the same commit then builds
+the views of both levels and assembles the set (``make grade-eco-handoff``
+alone for release 2.1). ``make grade-handoff-views`` only assembles the set
+of release 2.0, so it also runs on a finished build whose stage keys belong
+to another commit. The assembly fails on any input that is missing and on
+any build file that differs from the one the sign-off runs read, and the
+manifest records which stage stamps belong to the commit. ``make check-handoff-fails`` shows those checks
+failing on bad inputs. With ``RELEASE=2.0`` the first two targets stop at
+release 2.0, and with ``RELEASE=1.1`` they build release 1.0's levels and
+the ECO of release 1.1 in ``build`` instead.
 
 .. list-table:: Sources of the views
    :header-rows: 1
@@ -946,10 +1013,10 @@ of release 1.1 in ``build`` instead.
      - Made by
      - From
    * - GDS of the top and the partition
-     - make grade-top-gds, make grade-lane-gds
+     - make grade-eco-gds, make grade-lane-gds
      - the flow's GDS merge
    * - routed netlists
-     - make grade-top-final, make grade-lane-final
+     - make grade-eco-layout, make grade-lane-final
      - the final databases
    * - netlist for LVS
      - make grade-handoff-views
@@ -958,7 +1025,8 @@ of release 1.1 in ``build`` instead.
      - make grade-handoff-views
      - the constraints, resolved on the routed databases at SS
    * - LEF, Liberty and SPEF
-     - make grade-top-views, make grade-lane-views
+     - make grade-eco-handoff (make grade-top-views for release 2.0), make
+       grade-lane-views
      - the final databases, one session a corner, from func constraints
        without port drivers
    * - timing reports

@@ -1047,7 +1047,9 @@ holds as it stands, and so do the chip's port budgets (450 ps at the lane
 inputs, 500 ps at the FEC outputs, 1.0 ns and 1.25 ns at the AHB-Lite ports),
 because the neighbours' delays do not shrink with this block's clock. The
 latency limit stays at 11 core cycles in every lock state, so no stage may be
-added to the data path.
+added to the data path. Release 2.1 is release 2.0 with a functional ECO on
+its routed top, which corrects the refused lanes that an armed switch takes
+(Lanes beyond the window).
 
 The budgets below are derived from the layouts of release 1.1 (run
 signoff_3). Run grade_paths_1 timed each path class of them with clk_core at

@@ -7,9 +7,10 @@ reorder window and hands shaping blocks, aligned across the lanes and sorted
 into their logical FEC lanes, to the FEC decoder at 1,024 bits per core
 cycle. It is built in ASAP7 as eight copies of one hardened lane partition
 (`fau_lane`) and a top (`fau_top`) with sixteen 128x64 register-file macros.
-Release 2.0 runs the core clock at 1.2 GHz, releases 1.0 and 1.1 at 1.0 GHz.
+Releases 2.0 and 2.1 run the core clock at 1.2 GHz, releases 1.0 and 1.1 at
+1.0 GHz.
 
-<img src="doc/images/fau_top_1200_routed.png" alt="fau_top of release 2.0, routed" width="320">
+<img src="doc/images/fau_top_1200_eco_routed.png" alt="fau_top of release 2.1, routed" width="320">
 
 The specification (`doc/specification.rst`, the grade in its section
 1.2 GHz grade), the interface specification (`doc/interface.rst`) and the
@@ -20,7 +21,27 @@ limitations. Run records are in `runs/` (one line per run in
 
 ## Status
 
-Release 2.0 is commit 7c66ae1, the design of commit 40e6cee with its rows
+Release 2.1 is commit 15f42e3, the design of commit 4a9fed5 with its rows of
+`runs/signoff.csv` (runs `grade_eco_1` and `release_4`). It is a functional
+ECO on the routed top of release 2.0: the refused lanes that an armed switch takes are the locked lanes that its own
+skews refuse, so that LANE_INFO bit 7 and the read delay agree from the
+switch on (integration manual, Errata). Its sources are the grade's with the
+patches of `grade/eco/`, and `grade/eco/edits.tcl` moves one input of each of
+the eight `switch_refused` load gates onto a new gate, with 11 cells added
+and none of release 2.0's moved or removed (run record grade_eco_1).
+`make grade-eco-signoff` on commit 4a9fed5 passed with every own check:
+SIGNOFF PASS `fau_top_1200_eco`, 30 checks passed, with the frozen check
+against release 2.0's routed top (run grade_eco_1). Its release run says
+SIGNOFF PASS, 31 checks passed with its record and lock checks (run
+release_4), and `make handoff` built its hand-off set
+(run grade_handoff_3). The partition and the top of release 2.0 were not
+signed off again on this commit: their runs of signoff_5 judge the same
+layouts, whose stage keys the ECO leaves as they were. A bench case of the
+fault, `refused_switch`, fails on the RTL of release 2.0 and passes on that
+of release 2.1.
+
+Release 2.0 is commit 7c66ae1 (`make signoff RELEASE=2.0` builds it alone),
+the design of commit 40e6cee with its rows
 of `runs/signoff.csv` (runs `signoff_5` and `release_3`). `make signoff` on
 that commit passes at both levels with every own check (signoff_5). Its
 release runs (`signoff run --release`) say SIGNOFF PASS at both levels:
@@ -43,14 +64,14 @@ builds and signs off both.
 
 Only SIGNOFF PASS from the sign-off command counts as signed off.
 
-## Targets of release 2.0
+## Targets of release 2.1
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
-specification (Levels and targets, 1.2 GHz grade). Figures are the sign-off
-command's from the release runs of run release_3 on commit 7c66ae1, which
-equal those of signoff_4 and signoff_5 on the same layouts, unless an own
-check is named; the own checks ran in that release build (signoff_4, and
-again in signoff_5 with the same results).
+specification (Levels and targets, 1.2 GHz grade). The top's figures are the
+sign-off command's from run grade_eco_1 (`fau_top_1200_eco`, equal in its
+release run release_4), and its own checks ran in the same build. The
+partition is release 2.0's, and its figures come from the release runs of
+release_3 on commit 7c66ae1, equal in signoff_5.
 
 | target | limit | measured |
 |---|---|---|
@@ -58,17 +79,17 @@ again in signoff_5 with the same results).
 | latency, latest lane | at most 11 cycles in every lock state | 11 |
 | bench | every run passes at 833 ps | partition 16 of 16, top 17 of 17 |
 | line and branch coverage | at least 90% | 100% / 100% at both levels |
-| mutants caught | at least 85% (control 70%) | partition 90% (95%), top 100% (100%) |
+| mutants caught | at least 85% (control 70%) | partition 90% (95%); top 100% (100%), 30 of 30 caught and 20 of 20 control |
 | outline | 5:4; at most 70,568 um2 (top), 2,775 um2 (partition) | 237.6 x 297.0 um, 70,567 um2; 98.82 x 28.08 um, 2,774.9 um2 |
 | partition cells | about 19,000 | 6,776 after synthesis |
-| top cells | about 19,000 plus hold buffers | 27,497 after synthesis, 39,424 placed, 1,862 of them hold buffers, none on memory inputs (own) |
+| top cells | about 19,000 plus hold buffers | 27,413 after synthesis, 39,435 placed, 1,862 of them hold buffers, none on memory inputs (own) |
 | partition setup / hold | 0 ps or more | func +22.3 ps SS / +13.9 ps FF; shift +4,821.9 ps SS / +13.9 ps FF |
-| top setup / hold, func | 0 ps or more | +2.6 ps SS / +16.5 ps FF |
-| top setup / hold, shift | 0 ps or more | +4,480.7 ps SS / +12.6 ps FF |
-| flat setup / hold, func | 0 ps or more | +3.4 ps SS / +13.4 ps FF (own) |
-| flat hold, shift | 0 ps or more | +31.8 ps SS / +10.1 ps FF (own) |
+| top setup / hold, func | 0 ps or more | +2.9 ps SS / +16.5 ps FF |
+| top setup / hold, shift | 0 ps or more | +4,480.6 ps SS / +12.7 ps FF |
+| flat setup / hold, func | 0 ps or more | +3.1 ps SS / +13.4 ps FF (own) |
+| flat hold, shift | 0 ps or more | +31.8 ps SS / +9.7 ps FF (own) |
 | clk_core insertion, flat | at most 600 ps | 439.1 to 494.7 ps SS, 246.7 to 285.2 ps FF (own) |
-| clk_half / clk_qtr insertion, flat | at most 700 ps | 454.5 to 479.4 / 447.5 to 483.6 ps SS (own) |
+| clk_half / clk_qtr insertion, flat | at most 700 ps | 454.6 to 479.5 / 447.5 to 483.6 ps SS (own) |
 | skew per domain, flat | at most 100 ps | clk_core 55.6 ps, clk_half 24.9 ps, clk_qtr 36.0 ps, at SS (own) |
 | divided clocks to clk_core | within 100 ps | clk_half 23.3 ps, clk_qtr 26.3 ps, worst of SS and FF (own) |
 | clock pin slew, TT | at most 60 ps | partition 30.8 ps, top 36.0 ps |
@@ -80,7 +101,14 @@ again in signoff_5 with the same results).
 ## Open items
 
 - The top's static IR drop on VSS (1.47% against 1.5%) and its func setup
-  at SS (+2.6 ps) are the grade's nearest figures to their limits.
+  at SS (+2.9 ps) are the nearest figures to their limits.
+- `refused_switch` checks LANE_INFO bit 7 only between the two switches and
+  after the second. Before the switch to the lane ahead, while the reference
+  of the loss is in force and both lanes are locked, the interface
+  specification (Registers: bit 7 is 1 while the lane is locked and refused
+  by the reference in force) and the specification (Lanes beyond the
+  window: the switch sets or clears it when it fires) read differently, and
+  no check covers that interval.
 - The lane inputs are the grade's tightest setup class. They carry hold cells
   for shift mode, where the scan flops behind them take their scan inputs,
   and the layout's last ECO round puts the top's buffers ahead of those that
@@ -104,35 +132,42 @@ again in signoff_5 with the same results).
   108 and 131 (snapshot order within the bus handshake's spread), and
   `order` then `refused_bit` at 25 of seeds 101 to 150 (frame length changed
   under traffic in flight) (run record bench_seeds_1).
+- Release 2.0's partition and top were not signed off again on this commit,
+  and `make signoff` was not run as a whole on it (run record grade_eco_1).
+  The ECO's make variables leave every stage key of releases 1.0, 1.1 and
+  2.0 as it was (compared before and after the change).
 - Releases 1.0 and 1.1 were not signed off again on this commit. The scripts
   that place the top's bands and run its ECO, and the top's make include,
   changed in ways that only the grade's settings switch on, but they are part
   of the stage keys, so a rebuild of release 1.0 or 1.1 reruns its top from
   synthesis; release 1.0's top floorplan was rebuilt and came out the same.
-- No script or patch of an earlier layout of the grade was dropped: the new
-  layout runs the same stages, with the two settings of run record
-  grade_layout_2 added.
+- No script or patch of an earlier layout was dropped. Release 2.1 keeps
+  release 2.0's layout and adds the ECO stage on it. The cones that the
+  patched netlist gives missed setup by 531 ps at SS, so the ECO takes the
+  edits of `grade/eco/edits.tcl` instead (run record grade_eco_1).
 - The design's known limitations are listed in the integration manual.
 
 ## Building and checking
 
 The test command is `bash .ci/run`, which runs `make ci`: the tool check,
-the four-state reset check of release 1.0 and of the grade with its failing
-case, the lock and design files of releases 1.0 and 1.1, the grade's design,
-bench, coverage and mutant checks of both levels side by side
-(`CI_JOBS`, default 7, cores each), the partition's flow through global
-placement with its equivalence proof, early sign-off and floorplan, supply
-and scan checks for release 1.0 and for the grade, and the early sign-off of
-each top on its synthesized netlist. A fresh clone of commit b506e9f with an
-empty HOME passed it in 15 min 41 s with the defaults, beside a sign-off run
-on 8 threads.
+the four-state reset check of release 1.0, of the grade with its failing
+case and of release 2.1's sources, the lock and design files of releases
+1.0, 1.1 and 2.0, the design, bench, coverage and mutant checks of the
+grade's partition and of release 2.1's top side by side (`CI_JOBS`, default
+7, cores each), the partition's flow through global placement with its
+equivalence proof, early sign-off and floorplan, supply and scan checks for
+release 1.0 and for the grade, and the early sign-off of each top on its
+synthesized netlist. A fresh clone of commit 15f42e3 with an empty HOME
+passed it in 21 min 25 s with the defaults, beside a sign-off run on 8
+threads.
 
 | target | what it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff [RELEASE=1.1]` | both levels of the grade (or release 1.0 and the ECO of 1.1) from a clean checkout to GDS, own checks and sign-off |
-| `make handoff [RELEASE=1.1]` | after `make signoff`: the hand-off set in `build/grade/handoff` (`build/handoff`) |
+| `make signoff [RELEASE=2.0\|1.1]` | both levels of the grade and the ECO of 2.1 (or the grade alone, or release 1.0 and the ECO of 1.1) from a clean checkout to GDS, own checks and sign-off |
+| `make handoff [RELEASE=2.0\|1.1]` | after `make signoff`: the hand-off set in `build/grade/handoff` (`build/handoff`) |
 | `make grade-TARGET` | a target of the flow on the grade, in `build/grade` |
+| `make grade-eco-TARGET` | a target of the ECO (`eco-TARGET`) on the grade, release 2.1, in `build/grade/eco` |
 | `make check-reset` | no control output unknown after both resets, in four-state simulation |
 | `make handoff-views` | the set from a finished build, building nothing; fails on a missing or changed input |
 | `make check-handoff-fails` | the hand-off's checks on bad inputs |
