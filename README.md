@@ -23,26 +23,26 @@ limitations. Run records are in `runs/` (one line per run in
 
 Release 2.1 is commit 15f42e3, the design of commit 4a9fed5 with its rows of
 `runs/signoff.csv` (runs `grade_eco_1` and `release_4`). It is a functional
-ECO on the routed top of release 2.0: the refused lanes that an armed switch takes are the locked lanes that its own
-skews refuse, so that LANE_INFO bit 7 and the read delay agree from the
-switch on (integration manual, Errata). Its sources are the grade's with the
-patches of `grade/eco/`, and `grade/eco/edits.tcl` moves one input of each of
-the eight `switch_refused` load gates onto a new gate, with 11 cells added
-and none of release 2.0's moved or removed (run record grade_eco_1).
-`make grade-eco-signoff` on commit 4a9fed5 passed with every own check:
-SIGNOFF PASS `fau_top_1200_eco`, 30 checks passed, with the frozen check
-against release 2.0's routed top (run grade_eco_1). Its release run says
-SIGNOFF PASS, 31 checks passed with its record and lock checks (run
-release_4), and `make handoff` built its hand-off set
-(run grade_handoff_3). The partition and the top of release 2.0 were not
-signed off again on this commit: their runs of signoff_5 judge the same
-layouts, whose stage keys the ECO leaves as they were. A bench case of the
-fault, `refused_switch`, fails on the RTL of release 2.0 and passes on that
-of release 2.1.
+ECO on the routed top of release 2.0: the refused lanes that an armed switch
+takes are the locked lanes that its own skews refuse, so that LANE_INFO bit
+7 and the read delay agree from the switch on (integration manual, Errata).
+Its sources are the grade's with the patches of `grade/eco/`, and
+`grade/eco/edits.tcl` moves one input of each of the eight `switch_refused`
+load gates onto a new gate, with 11 cells added and none of release 2.0's
+moved or removed. A bench case of the fault, `refused_switch`, fails on the
+RTL of release 2.0 and passes on that of release 2.1 (run record
+grade_eco_1). `make grade-eco-signoff` on commit 4a9fed5 passed with every
+own check: SIGNOFF PASS `fau_top_1200_eco`, 30 checks passed, with the
+frozen check against release 2.0's routed top. Its release run says SIGNOFF
+PASS, 31 checks passed with its record and lock checks (run release_4), and
+`make handoff` built its hand-off set (run grade_handoff_3). The partition
+and the top of release 2.0 were not signed off again on this commit: their
+runs of signoff_5 judge the same layouts, whose stage keys the ECO leaves as
+they were.
 
 Release 2.0 is commit 7c66ae1 (`make signoff RELEASE=2.0` builds it alone),
-the design of commit 40e6cee with its rows
-of `runs/signoff.csv` (runs `signoff_5` and `release_3`). `make signoff` on
+the design of commit 40e6cee with its rows of `runs/signoff.csv` (runs
+`signoff_5` and `release_3`). `make signoff` on
 that commit passes at both levels with every own check (signoff_5). Its
 release runs (`signoff run --release`) say SIGNOFF PASS at both levels:
 `fau_lane_1200` 28 checks passed and `fau_top_1200` 31, each with its
