@@ -132,10 +132,10 @@ clock figures moved by 0.1 ps at most (clk_half insertion 454.6 to 479.5 ps
 at SS, against 454.5 to 479.4 ps), with the tree's cells and places
 unchanged, as the frozen check shows.
 
-What was not run on this commit: ``make signoff`` as a whole. The partition
-and the top of release 2.0 were not signed off again; their runs of
+``make signoff`` as a whole did not run on this commit. The partition and
+the top of release 2.0 were not signed off again here; their runs of
 signoff_5 judge the same layouts, whose stage keys this commit leaves as
-they were. The synthesized netlist has 84 cells fewer than release 2.0's,
+they were. Run signoff_6 later ran the whole target from a fresh clone. The synthesized netlist has 84 cells fewer than release 2.0's,
 because synthesis of the patched RTL mapped the tracker's load logic anew.
 The ECO's layout uses none of that netlist's cells, and the equiv check
 proves the layout's netlist equal to it.

@@ -66,3 +66,4 @@ grade_eco_cones,fau_top_1200_eco,ECO layout from the patched netlist's cones (no
 grade_eco_1,fau_top_1200_eco,ECO on release 2.0's routed top (edits of switch_refused's load gates) and make grade-eco-signoff,2.9,0.0,12.7,0,0,5394.4,39435,grade_eco_1.rst
 release_4,fau_top_1200_eco,release run (release 2.1),2.9,0.0,12.7,0,0,5394.4,39435,release_4.rst
 grade_handoff_3,both,hand-off set of release 2.1 (make handoff),8.2,0.0,13.3,-,-,-,-,release_4.rst
+signoff_6,both,make signoff from a fresh clone (release 2.1: partition, release 2.0's top and the ECO),2.9,0.0,12.7,0,0,5394.4,39435,signoff_6.rst

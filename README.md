@@ -35,10 +35,10 @@ grade_eco_1). `make grade-eco-signoff` on commit 4a9fed5 passed with every
 own check: SIGNOFF PASS `fau_top_1200_eco`, 30 checks passed, with the
 frozen check against release 2.0's routed top. Its release run says SIGNOFF
 PASS, 31 checks passed with its record and lock checks (run release_4), and
-`make handoff` built its hand-off set (run grade_handoff_3). The partition
-and the top of release 2.0 were not signed off again on this commit: their
-runs of signoff_5 judge the same layouts, whose stage keys the ECO leaves as
-they were.
+`make handoff` built its hand-off set (run grade_handoff_3). `make signoff`
+from a fresh clone of commit 99152f2 with an empty HOME built and signed off
+the partition, release 2.0's top and the ECO in 128 minutes, each with
+SIGNOFF PASS and every own check, on the same layouts (run signoff_6).
 
 Release 2.0 is commit 7c66ae1 (`make signoff RELEASE=2.0` builds it alone),
 the design of commit 40e6cee with its rows of `runs/signoff.csv` (runs
@@ -71,7 +71,7 @@ specification (Levels and targets, 1.2 GHz grade). The top's figures are the
 sign-off command's from run grade_eco_1 (`fau_top_1200_eco`, equal in its
 release run release_4), and its own checks ran in the same build. The
 partition is release 2.0's, and its figures come from the release runs of
-release_3 on commit 7c66ae1, equal in signoff_5.
+release_3 on commit 7c66ae1, equal in signoff_5 and signoff_6.
 
 | target | limit | measured |
 |---|---|---|
@@ -132,9 +132,7 @@ release_3 on commit 7c66ae1, equal in signoff_5.
   108 and 131 (snapshot order within the bus handshake's spread), and
   `order` then `refused_bit` at 25 of seeds 101 to 150 (frame length changed
   under traffic in flight) (run record bench_seeds_1).
-- Release 2.0's partition and top were not signed off again on this commit,
-  and `make signoff` was not run as a whole on it (run record grade_eco_1).
-  The ECO's make variables leave every stage key of releases 1.0, 1.1 and
+- The ECO's make variables leave every stage key of releases 1.0, 1.1 and
   2.0 as it was (compared before and after the change).
 - Releases 1.0 and 1.1 were not signed off again on this commit. The scripts
   that place the top's bands and run its ECO, and the top's make include,
