@@ -132,8 +132,6 @@ release_3 on commit 7c66ae1, equal in signoff_5 and signoff_6.
   108 and 131 (snapshot order within the bus handshake's spread), and
   `order` then `refused_bit` at 25 of seeds 101 to 150 (frame length changed
   under traffic in flight) (run record bench_seeds_1).
-- The ECO's make variables leave every stage key of releases 1.0, 1.1 and
-  2.0 as it was (compared before and after the change).
 - Releases 1.0 and 1.1 were not signed off again on this commit. The scripts
   that place the top's bands and run its ECO, and the top's make include,
   changed in ways that only the grade's settings switch on, but they are part
@@ -142,7 +140,9 @@ release_3 on commit 7c66ae1, equal in signoff_5 and signoff_6.
 - No script or patch of an earlier layout was dropped. Release 2.1 keeps
   release 2.0's layout and adds the ECO stage on it. The cones that the
   patched netlist gives missed setup by 531 ps at SS, so the ECO takes the
-  edits of `grade/eco/edits.tcl` instead (run record grade_eco_1).
+  edits of `grade/eco/edits.tcl` instead (run record grade_eco_1). The
+  ECO's make variables leave every stage key of releases 1.0, 1.1 and 2.0
+  as it was (compared before and after the change).
 - The design's known limitations are listed in the integration manual.
 
 ## Building and checking
@@ -172,6 +172,8 @@ threads.
 
 `THREADS` (default 8) pins the thread count of every layout stage. Each own
 check with a limit is seen to fail on a bad input by its `-fails` target.
+The test that release 2.1's ECO removed no cell and added no flop has no
+such target and was seen to fail by hand (run record grade_eco_1).
 
 ## Tools
 
