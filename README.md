@@ -68,10 +68,12 @@ Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Limits are those of `signoff/fau_*_1200.limits.toml` and of the
 specification (Levels and targets, 1.2 GHz grade). The top's figures are the
-sign-off command's from run grade_eco_1 (`fau_top_1200_eco`, equal in its
-release run release_4), and its own checks ran in the same build. The
-partition is release 2.0's, and its figures come from the release runs of
-release_3 on commit 7c66ae1, equal in signoff_5 and signoff_6.
+sign-off command's from run grade_eco_1 (`fau_top_1200_eco` on commit
+4a9fed5), equal in its release run release_4 on commit 15f42e3 and in
+signoff_6 on commit 99152f2; the own checks (own) ran in the build of
+grade_eco_1 and again in signoff_6. The partition is release 2.0's, and its
+figures come from the release runs of release_3 on commit 7c66ae1, equal in
+signoff_5 (7c66ae1) and signoff_6.
 
 | target | limit | measured |
 |---|---|---|
